@@ -1,0 +1,79 @@
+// Result FIFO with a registered valid/ready output. Estimator words enter
+// whenever the estimator pipeline advances with a word at its end; perfusion
+// words enter only while the estimator is idle and the FIFO is below its
+// almost-full level, so the estimator keeps priority.
+module cfp_result_port #(
+  parameter int DEPTH = 16,
+  parameter int SPARE = 3
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        estimator_write,
+  input  logic [63:0] estimator_data,
+  input  logic        estimator_busy,
+  input  logic        perfusion_valid,
+  input  logic [63:0] perfusion_data,
+  output logic        perfusion_ready,
+  output logic        almost_full,
+  output logic        res_valid,
+  output logic [63:0] res_data,
+  input  logic        res_ready
+);
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+
+  logic [63:0]              entries [DEPTH];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH:0]   count;
+  logic                     push;
+  logic                     pop;
+  logic [63:0]              push_data;
+
+  // The estimator stops writing three cycles after almost-full rises (one
+  // cycle of registered stall and two of read latency ahead of its clock
+  // gate), so SPARE entries above the level take those words.
+  assign almost_full = count >= (POINTER_WIDTH+1)'(DEPTH - SPARE);
+  assign perfusion_ready = !estimator_write && !estimator_busy && !almost_full;
+  assign push = estimator_write || (perfusion_valid && perfusion_ready);
+  assign push_data = estimator_write ? estimator_data : perfusion_data;
+  assign pop = count != '0 && (!res_valid || res_ready);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entries[i] <= '0;
+      end
+    end else if (push) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      res_valid <= 1'b0;
+      res_data <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+        res_data <= entries[read_pointer];
+      end
+      count <= count + (POINTER_WIDTH+1)'(push) - (POINTER_WIDTH+1)'(pop);
+      if (pop) begin
+        res_valid <= 1'b1;
+      end else if (res_ready) begin
+        res_valid <= 1'b0;
+      end
+    end
+  end
+
+  // a push into a full FIFO would lose a word
+  assert property (@(posedge clk) disable iff (!reset_n) !(push && count == (POINTER_WIDTH+1)'(DEPTH)));
+
+endmodule
