@@ -55,15 +55,43 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "tarboro_cfp_tb",
+    "files": [
+      "tb/tarboro_cfp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+case=workload",
+      "+case=weak",
+      "+case=stream_errors",
+      "+case=config_change",
+      "+case=perfusion_flat",
+      "+case=perfusion_lines",
+      "+case=stalls",
+      "+case=apb",
+      "+test=resets +seed=1",
+      "+test=reset_sweep +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/cfp_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_lane_msamples_per_s",
     "claimed": null

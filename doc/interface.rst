@@ -56,7 +56,7 @@ The sequencer keeps a pulse index p and an expected depth. It handles each word 
 #. A word in the cycle right after an accepted word is dropped, because it would meet the previous sample on a memory port. Inside an ensemble it marks the ensemble bad. The word after a dropped one is accepted again.
 #. The ensemble ends normally after its word with p = L - 1 and depth 255. A word with ``bf_depth`` = 0 that would start pulse L ends the ensemble instead and is otherwise ignored (the last pulse was short, so the ensemble is bad).
 
-An ensemble that ends before any word of pulse 3 was accepted is short. It starts no sweep, emits no result, and counts in ``ERROR_COUNT``. A sweep in progress is not affected. An ensemble that reached pulse 3 is swept when it ends, whether it ended normally or was cut off, and a cut-off ensemble is bad. A bad ensemble counts once in ``ERROR_COUNT`` and sets ``STATUS.STREAM_ERROR``. Every result word of a bad ensemble has its bad bit set, and its velocity, decorrelation and power fields are not specified.
+A start word always ends an ensemble in progress, even when the block has meanwhile been disabled, and it ends a last pulse that was cut short too (rule 1 comes before rule 6). An ensemble that ends before any word of pulse 3 was accepted is short. It starts no sweep, emits no result, and counts in ``ERROR_COUNT``. A sweep in progress is not affected. An ensemble that reached pulse 3 is swept when it ends, whether it ended normally or was cut off, and a cut-off ensemble is bad. A bad ensemble counts once in ``ERROR_COUNT`` and sets ``STATUS.STREAM_ERROR``, and so does a short one, even if it was also cut off. Every result word of a bad ensemble has its bad bit set, and its velocity, decorrelation and power fields are not specified.
 
 Lane arithmetic
 ---------------
@@ -131,12 +131,29 @@ For each read the estimator computes the following from the word (exp, r0, r1_re
 
 wrap14 keeps the low 14 bits as a signed value, so +π (8192) reads as -8192. Velocity is the phase of R1 in units of π/8192 rad. C[P] is round(65536 K P / (P - 1)) with K = 0.607252935 the inverse gain of 15 CORDIC iterations, so q is 4096 \|R1\| P / (R0 (P - 1)). The decorrelation rate is signed, because amplitude changes inside an ensemble can make it slightly negative. For in-phase residual amplitudes 1, 2, 2, 1 (P = 4) it is about -0.067.
 
+The CORDIC works on the bare mantissas with no guard bits, so its error grows as the R1 mantissa shrinks. The table gives the error of this arithmetic against the same formulas in double precision, on the exact sums of weak residuals (384 ensembles a row, random phase steps, amplitude changes of up to 40% per pair and up to 2 LSB of noise). Errors are in output LSB. At these levels the exponent is 0, so the sums are exact and all of the error is the estimator's.
+
+.. table:: Error against double precision for weak residuals
+
+   ===========  ======  =============  =============  ==================  ==================
+   Level        Length  Velocity max   Velocity rms   Decorrelation max   Decorrelation rms
+   ===========  ======  =============  =============  ==================  ==================
+   -50 dBFS     4       3.04           0.50           1.00                0.37
+   -50 dBFS     8       24.16          1.41           1.02                0.45
+   -50 dBFS     16      2.59           0.48           1.00                0.56
+   -57 dBFS     4       3.01           0.93           7.36                2.25
+   -57 dBFS     8       4.56           0.58           4.04                0.61
+   -57 dBFS     16      4.39           0.63           3.35                0.62
+   ===========  ======  =============  =============  ==================  ==================
+
+The 24-LSB point is an almost uncorrelated echo (\|R1\| of 146 against R0 of 21,256). Where the decorrelation is at most 0.5, the velocity error stays below 3.1 LSB. Below about -70 dBFS the results lose their meaning. A static residual of 1 + j0 gives a velocity of -449 and a decorrelation clamped to -8192. Such depths are still computed exactly as above, and the tests expect these values.
+
 Perfusion
 ---------
 
 Software arms the perfusion unit after the destruction flash. Arming latches ``DECIMATION`` (D), ``LINES_PER_FRAME`` (N) and ``FRAME_COUNT`` (F), which hold until the read-out ends. Writes to them while armed take effect at the next arm. The unit works on the estimator words as they are produced, and stops with them under a stall.
 
-An ensemble is seen by its first estimator word (depth 0, lane 0), which carries its line number. After an arm the unit waits for an ensemble with line 0, which starts frame 0. Later, each ensemble with line 0 starts the next frame. Every ensemble's line must be one more than the previous one (modulo N), and must be below N. An ensemble whose line breaks either rule sets ``STATUS.LINE_ERROR``, and one whose line is N or above is not accumulated. After the last word of line N - 1 of frame F - 1 (depth 255, last lane), or at the first ensemble of frame F if that word never came, the acquisition ends and the read-out starts. The ensemble that starts frame F is not accumulated.
+An ensemble is seen by its first estimator word (depth 0, lane 0), which carries its line number. After an arm the unit waits for an ensemble with line 0, which starts frame 0. Ensembles with other lines are ignored while it waits, without a line error. Later, each ensemble with line 0 starts the next frame. Every ensemble's line must be one more than the previous one (modulo N), and must be below N. An ensemble whose line breaks either rule sets ``STATUS.LINE_ERROR``, and one whose line is N or above is not accumulated. After the last word of line N - 1 of frame F - 1 (depth 255, last lane), or at the first ensemble of frame F if that word never came, the acquisition ends and the read-out starts. The ensemble that starts frame F is not accumulated and does not count in ``STATUS.FRAME``.
 
 For each lane, the powers of D adjacent depths are summed into a pixel power. G = 256 / D is the number of depth groups, and group g holds depths gD to gD + D - 1.
 
@@ -200,7 +217,7 @@ Result port
    Bits    Field       Meaning
    ======  ==========  ============================================================
    63      ``kind``    1
-   62      ``bad``     a bad ensemble was accumulated, or a line error was seen
+   62      ``bad``     a bad ensemble was accumulated, or a line error was seen, in this acquisition
    61:60   ``lane``    lane
    59:54   ``line``    line within the frame
    53:46   ``group``   depth group
@@ -213,7 +230,7 @@ The sink must accept the words of an ensemble within about 1500 cycles of its en
 Registers
 ---------
 
-The APB slave has zero wait states except where stated. Addresses are byte addresses. Every register is 32 bits and unused bits read as zero. An access to an unmapped address, or a write of an illegal value, completes with ``apb_pslverr`` high and changes nothing. Reads return 0 then.
+The APB slave has zero wait states except where stated. Addresses are byte addresses. Every register is 32 bits and unused bits read as zero. An access to an unmapped address, or a write of an illegal value, completes with ``apb_pslverr`` high and changes nothing. Reads return 0 then. A setting is legal only when the whole 32-bit value is one of the listed values. A write to a read-only register completes without an error and changes nothing.
 
 .. table:: Register map
 
@@ -276,6 +293,8 @@ Resets
    =============  ==============  ===================================================================================
    Reset          Minimum length  What it does alone
    =============  ==============  ===================================================================================
-   ``rst_n``      4 ``clk``       core logic to its reset state: disabled, no ensemble, no sweep, FIFO empty, counters zero, perfusion idle. The stream is ignored and ``res_valid`` is low. The core takes the first snapshot after the reset as its configuration and as its command baseline, so no ARM or CLEAR is replayed.
+   ``rst_n``      4 ``clk``       core logic to its reset state: disabled, no ensemble, no sweep, FIFO empty, counters, sticky bits and ``DONE`` zero, perfusion idle. The stream is ignored and ``res_valid`` is low. The core takes the first snapshot after the reset as its configuration and as its command baseline, so no ARM or CLEAR is replayed.
    ``apb_rst_n``  4 ``apb_clk``   registers to their reset values, so the core is disabled and takes the default settings at its next ensemble boundary. ``apb_pready`` is low in reset and stays low after it until the core's command sequence has come back, so the APB side never sends a command the core has already seen. The core's counters and perfusion state are kept.
    =============  ==============  ===================================================================================
+
+An ARM or CLEAR that has not yet been accepted when either reset is asserted is dropped. It is never replayed, and software finds it missing from ``STATUS`` and writes it again.

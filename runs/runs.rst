@@ -1,0 +1,56 @@
+Runs
+====
+
+Every run of the flow or of ``signoff`` that decided something. Slacks are at the slow corner in mode ``func`` unless stated. Hold, overflow and DRC need the clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 10 10 8 8 8 16
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - place-1
+     - first full RTL
+     - detailed placement
+     - -10.610
+     - -3008
+     - n/a
+     - n/a
+     - n/a
+     - 82,261 cells
+   * - place-2
+     - estimator and perfusion reworked
+     - detailed placement
+     - -5.312
+     - -2168
+     - n/a
+     - n/a
+     - n/a
+     - 83,311 cells
+   * - place-3
+     - as committed with this table
+     - detailed placement
+     - -5.859
+     - -3593
+     - n/a
+     - n/a
+     - n/a
+     - 83,437 cells, core 2676.00 x 1674.54 um
+   * - bench-1
+     - as committed with this table
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 runs pass, 60.002 Msamples/s per lane
+
+Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``bench-1.rst`` (bench speed).
