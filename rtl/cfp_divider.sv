@@ -1,6 +1,7 @@
 // Pipelined restoring divider, floor(dividend / divisor) saturated at
-// 2^QUOTIENT_WIDTH - 1. The first step tests the quotient for overflow, each
-// later step makes one quotient bit, and every stage takes two steps.
+// 2^QUOTIENT_WIDTH - 1. The first stage tests the quotient for overflow and
+// makes its top bit, and each later stage makes one more bit. The quotient
+// bits enter at the bottom of the word whose dividend bits leave at the top.
 module cfp_divider #(
   parameter int DIVIDEND_WIDTH = 34,
   parameter int DIVISOR_WIDTH = 19,
@@ -13,13 +14,11 @@ module cfp_divider #(
   output logic [QUOTIENT_WIDTH-1:0] quotient
 );
 
-  localparam int STEPS = QUOTIENT_WIDTH + 1;
-  localparam int STAGES = (STEPS + 1) / 2;
+  localparam int STAGES = QUOTIENT_WIDTH;
 
   typedef struct packed {
     logic [DIVISOR_WIDTH:0]    remainder;
-    logic [QUOTIENT_WIDTH-1:0] low_bits;
-    logic [QUOTIENT_WIDTH-1:0] quotient;
+    logic [QUOTIENT_WIDTH-1:0] bits;
     logic [DIVISOR_WIDTH-1:0]  divisor;
     logic                      overflow;
   } state_t;
@@ -29,12 +28,11 @@ module cfp_divider #(
     state_t result;
     logic [DIVISOR_WIDTH:0] shifted;
     result = s;
-    shifted = {s.remainder[DIVISOR_WIDTH-1:0], s.low_bits[QUOTIENT_WIDTH-1]};
-    result.low_bits = s.low_bits << 1;
-    result.quotient = s.quotient << 1;
+    shifted = {s.remainder[DIVISOR_WIDTH-1:0], s.bits[QUOTIENT_WIDTH-1]};
+    result.bits = s.bits << 1;
     if (shifted >= (DIVISOR_WIDTH+1)'(s.divisor)) begin
       result.remainder = shifted - (DIVISOR_WIDTH+1)'(s.divisor);
-      result.quotient[0] = 1'b1;
+      result.bits[0] = 1'b1;
     end else begin
       result.remainder = shifted;
     end
@@ -48,8 +46,7 @@ module cfp_divider #(
   // overflow test on the high part of the dividend
   always_comb begin
     start.remainder = (DIVISOR_WIDTH+1)'(dividend[DIVIDEND_WIDTH-1:QUOTIENT_WIDTH]);
-    start.low_bits = dividend[QUOTIENT_WIDTH-1:0];
-    start.quotient = '0;
+    start.bits = dividend[QUOTIENT_WIDTH-1:0];
     start.divisor = divisor;
     start.overflow = dividend[DIVIDEND_WIDTH-1:QUOTIENT_WIDTH] >= (DIVIDEND_WIDTH-QUOTIENT_WIDTH)'(divisor);
   end
@@ -58,9 +55,6 @@ module cfp_divider #(
     stage_out[0] = bit_step(start);
     for (int s = 1; s < STAGES; s++) begin
       stage_out[s] = bit_step(stage_q[s-1]);
-      if (2*s + 1 < STEPS) begin
-        stage_out[s] = bit_step(stage_out[s]);
-      end
     end
   end
 
@@ -76,6 +70,6 @@ module cfp_divider #(
     end
   end
 
-  assign quotient = stage_q[STAGES-1].overflow ? '1 : stage_q[STAGES-1].quotient;
+  assign quotient = stage_q[STAGES-1].overflow ? '1 : stage_q[STAGES-1].bits;
 
 endmodule

@@ -30,7 +30,7 @@ module cfp_estimator #(
   // metadata stage of each unit's output, from the capture stage 0
   localparam int CORDIC_END = 15;
   localparam int PRODUCT_END = CORDIC_END + 2;
-  localparam int DIVIDER_END = PRODUCT_END + 8;
+  localparam int DIVIDER_END = PRODUCT_END + 14;
   localparam int STAGES = DIVIDER_END + 1;
 
   typedef struct packed {

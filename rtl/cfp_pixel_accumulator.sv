@@ -4,7 +4,9 @@
 // on a step, which in acquisition is the estimator pipeline's advance, so the
 // memory accesses keep the estimator's cadence: a read at step s and its
 // write at step s + 3, with the next update of the same memory two steps
-// after or four and more.
+// after or four and more. The group add takes two steps, low half then high
+// half, which is safe because a lane's next depth comes four or more steps
+// later.
 module cfp_pixel_accumulator #(
   parameter int NUM_LANES = 4
 ) (
@@ -43,6 +45,19 @@ module cfp_pixel_accumulator #(
   typedef struct packed {
     logic        valid;
     logic [1:0]  lane;
+    logic [7:0]  depth;
+    logic        group_end;
+    logic [5:0]  line;
+    logic        first_frame;
+    logic [19:0] base_high;
+    logic [19:0] power_high;
+    logic        carry;
+    logic [20:0] low;
+  } partial_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  lane;
     logic [7:0]  group;
     logic [5:0]  line;
     logic        first_frame;
@@ -65,6 +80,7 @@ module cfp_pixel_accumulator #(
   } write_t;
 
   sample_t              sample;
+  partial_t             partial;
   group_t               group;
   update_t              update;
   update_t              waiting;
@@ -76,14 +92,18 @@ module cfp_pixel_accumulator #(
   logic [7:0]           depth_mask;
   logic                 group_start;
   logic                 group_end;
-  logic [41:0]          added;
+  logic [40:0]          base;
+  logic [21:0]          low_added;
+  logic [20:0]          high_added;
   logic [40:0]          group_sum;
-  logic [41:0]          rounded;
-  logic [41:0]          pixel_shifted;
+  logic [30:0]          halves;
+  logic [23:0]          rounded;
   logic [22:0]          pixel_power;
   logic [7:0]           row_base;
   logic [63:0]          old_pixel;
   logic [28:0]          new_s0;
+  logic [34:0]          u_sum_bits;
+  logic [33:0]          u_carry_bits;
   logic [34:0]          new_u;
 
   // R0 << exp, limited to 41 bits; every sum at or above 2^40 reads full scale
@@ -94,13 +114,17 @@ module cfp_pixel_accumulator #(
   assign depth_mask = 8'((9'd1 << decimation_log2) - 9'd1);
   assign group_start = (sample.depth & depth_mask) == '0;
   assign group_end = (sample.depth & depth_mask) == depth_mask;
-  assign added = {1'b0, sums[sample.lane]} + {1'b0, sample.power};
-  assign group_sum = group_start ? sample.power : (added[41] ? SUM_LIMIT : added[40:0]);
+  assign base = group_start ? '0 : sums[sample.lane];
+  assign low_added = {1'b0, base[20:0]} + {1'b0, sample.power[20:0]};
+  assign high_added = {1'b0, partial.base_high} + {1'b0, partial.power_high} + 21'(partial.carry);
+  assign group_sum = high_added[20] ? SUM_LIMIT : {high_added[19:0], partial.low};
 
   // pixel power, (sum + 2^(s-1)) >> s with s = 11 + log2(D)
-  assign rounded = {1'b0, group.sum} + (42'd1 << (5'd10 + 5'(decimation_log2)));
-  assign pixel_shifted = rounded >> (5'd11 + 5'(decimation_log2));
-  assign pixel_power = (pixel_shifted[41:23] != '0) ? '1 : pixel_shifted[22:0];
+  // We shift first and round after: with h = sum >> (s - 1), the pixel power
+  // is (h >> 1) + h[0], the same value with a carry chain of 23 bits only.
+  assign halves = 31'(group.sum >> (5'd10 + 5'(decimation_log2)));
+  assign rounded = {1'b0, halves[23:1]} + 24'(halves[0]);
+  assign pixel_power = (halves[30:24] != '0 || rounded[23]) ? '1 : rounded[22:0];
 
   // address bits 7:0 are (line G + group) mod 256
   assign row_base = 8'(group.line << (4'd8 - 4'(decimation_log2)));
@@ -108,11 +132,16 @@ module cfp_pixel_accumulator #(
   // new S0 and U; frame 0 is written without a read
   assign old_pixel = pixel_data[adding.select];
   assign new_s0 = adding.first_frame ? 29'(adding.power) : old_pixel[63:35] + 29'(adding.power);
-  assign new_u = adding.first_frame ? 35'(adding.power) : old_pixel[34:0] + 35'(old_pixel[63:35]) + 35'(adding.power);
+
+  // U + S0 + power through one 3:2 row, so that a single carry chain follows the memory
+  assign u_sum_bits = old_pixel[34:0] ^ 35'(old_pixel[63:35]) ^ 35'(adding.power);
+  assign u_carry_bits = (old_pixel[33:0] & 34'(old_pixel[63:35])) | (old_pixel[33:0] & 34'(adding.power)) | (34'(old_pixel[63:35]) & 34'(adding.power));
+  assign new_u = adding.first_frame ? 35'(adding.power) : u_sum_bits + {u_carry_bits, 1'b0};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sample <= '0;
+      partial <= '0;
       group <= '0;
       update <= '0;
       waiting <= '0;
@@ -129,14 +158,25 @@ module cfp_pixel_accumulator #(
       sample.first_frame <= item_first_frame;
       sample.power <= full_power;
 
-      if (sample.valid) begin
-        sums[sample.lane] <= group_sum;
+      partial.valid <= sample.valid;
+      partial.lane <= sample.lane;
+      partial.depth <= sample.depth;
+      partial.group_end <= group_end;
+      partial.line <= sample.line;
+      partial.first_frame <= sample.first_frame;
+      partial.base_high <= base[40:21];
+      partial.power_high <= sample.power[40:21];
+      partial.carry <= low_added[21];
+      partial.low <= low_added[20:0];
+
+      if (partial.valid) begin
+        sums[partial.lane] <= group_sum;
       end
-      group.valid <= sample.valid && group_end;
-      group.lane <= sample.lane;
-      group.group <= sample.depth >> decimation_log2;
-      group.line <= sample.line;
-      group.first_frame <= sample.first_frame;
+      group.valid <= partial.valid && partial.group_end;
+      group.lane <= partial.lane;
+      group.group <= partial.depth >> decimation_log2;
+      group.line <= partial.line;
+      group.first_frame <= partial.first_frame;
       group.sum <= group_sum;
 
       update.valid <= group.valid;
@@ -162,6 +202,6 @@ module cfp_pixel_accumulator #(
   assign write_select = writing.select;
   assign write_address = writing.address;
   assign write_data = writing.data;
-  assign busy = sample.valid || group.valid || update.valid || waiting.valid || adding.valid || writing.valid;
+  assign busy = sample.valid || partial.valid || group.valid || update.valid || waiting.valid || adding.valid || writing.valid;
 
 endmodule
