@@ -1,0 +1,87 @@
+# Tarboro-CFP build
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+NUM_CORES ?= 8
+DESIGN_JSON ?= $(ROOT)/design.json
+FLOW_BUILD ?= $(ROOT)/build/flow
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+
+ORFS = TERM=xterm TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES)
+RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/tarboro_cfp/base
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: ci synth floorplan place cts route ci-flow ci-checks ci-checks-bad check-floorplan check-floorplan-bad timing early clean-flow
+
+# synthesis, cell count by unit and the outline derived from it
+synth:
+	$(ORFS) synth
+	$(PYTHON_EXE) flow/synth/unit_cells.py $(RESULTS)/1_2_yosys.v $(FLOW_BUILD)/cells_by_unit.txt
+	$(PYTHON_EXE) flow/floorplan/outline.py $(RESULTS)/1_2_yosys.v $(FLOW_BUILD)/outline.mk
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) timing
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+# placed timing at the slow corner
+timing:
+	rm -f $(FLOW_BUILD)/placed_timing.txt
+	for mode in tarboro_cfp_func flow; do \
+		ODB=$(RESULTS)/3_place.odb SDC=$(ROOT)/constraints/$$mode.sdc REPORT=$(FLOW_BUILD)/placed_timing.txt \
+			$(OPENROAD) flow/reports/placed_timing.tcl || exit 1; \
+	done
+	cat $(FLOW_BUILD)/placed_timing.txt
+
+# what CI runs on every landing
+ci:
+	signoff run signoff/tarboro_cfp.toml --only lock,design,bench,mutants
+	python3 -m pytest -q model/test_model.py
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan PLACED=3_3_place_gp.odb STAGE=global
+	signoff run signoff/tarboro_cfp.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# the flow through global placement and its gates
+ci-flow: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) ci-checks
+
+ci-checks:
+	for mode in flow tarboro_cfp_func tarboro_cfp_shift; do \
+		ODB=$(RESULTS)/3_3_place_gp.odb SDC=$(ROOT)/constraints/$$mode.sdc \
+			$(OPENROAD) flow/checks/constraints.tcl || exit 1; \
+	done
+	ODB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/checks/layout.tcl
+
+PLACED ?= 3_place.odb
+STAGE ?= detailed
+check-floorplan:
+	$(PYTHON_EXE) scripts/check_floorplan.py --results $(RESULTS) --config flow/config.mk \
+		--outline $(FLOW_BUILD)/outline.mk --placed $(PLACED) --stage $(STAGE)
+
+# the constraint gate must reject a misspelt port and an input left without a delay
+ci-checks-bad:
+	sed -e 's/bf_valid/bf_valid_typo/' -e '/res_ready\]$$/d' constraints/flow.sdc > $(FLOW_BUILD)/constraints_bad.sdc
+	! ODB=$(RESULTS)/3_3_place_gp.odb SDC=$(FLOW_BUILD)/constraints_bad.sdc $(OPENROAD) flow/checks/constraints.tcl
+
+# the floorplan check must reject a scratch copy with a rotated SRAM
+check-floorplan-bad:
+	RESULTS_DIR=$(RESULTS) SCRATCH=$(FLOW_BUILD)/floorplan_bad $(OPENROAD) tests/cases/floorplan_bad/rotate_macro.tcl
+	! $(PYTHON_EXE) scripts/check_floorplan.py --results $(FLOW_BUILD)/floorplan_bad --config flow/config.mk \
+		--outline $(FLOW_BUILD)/outline.mk
+
+early:
+	signoff run signoff/tarboro_cfp.toml --early $(RESULTS)/3_place.odb
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects

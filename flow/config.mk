@@ -1,0 +1,77 @@
+# OpenROAD-flow-scripts settings for tarboro_cfp, by stage
+
+export DESIGN_NAME = tarboro_cfp
+export PLATFORM = ihp-sg13g2
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+export NUM_CORES ?= 8
+
+# design files from the project's design description
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+export VERILOG_FILES := $(shell $(PYTHON_EXE) $(FLOW_DIR)/design_files.py $(DESIGN_JSON) files)
+export VERILOG_INCLUDE_DIRS := $(shell $(PYTHON_EXE) $(FLOW_DIR)/design_files.py $(DESIGN_JSON) inc)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export BLOCK_SDC = $(SDC_FILE)
+
+# SRAM macros, every corner
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# timing corners
+export CORNERS = slow fast
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+# Carry-lookahead by Yosys's Sklansky map. The platform's default Kogge-Stone map, and Yosys's Kogge-Stone and
+# Han-Carlson ones, left yosys-abc spinning on a 24x24 multiplier here.
+export SYNTH_OPERATIONS_ARGS = -extra-map +/choices/sklansky.v
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# floorplan
+# The outline comes from the synthesized netlist (flow/floorplan/outline.py) until it is pinned here.
+OUTLINE_MK ?= $(WORK_HOME)/outline.mk
+-include $(OUTLINE_MK)
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/floorplan/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/route/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/power/grid.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/power/post_grid.tcl
+
+# placement
+# the bands are sized at 65% density, so the placer may fill them that far
+export PLACE_DENSITY = 0.65
+# Timing-driven placement keeps the placer's resizing: -0.75 ns against -5.86 ns at the slow corner on the
+# same netlist, scan chains intact
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan/stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rules/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place/connect_supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/rules/padding.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/rules/padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/pre_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,84 @@
+# Clock nets ahead of the leaf buffers on Metal4 and Metal5, with double width and spacing, once the tree is built
+
+set block [ord::get_db_block]
+
+# cells that pass a clock on: clock gates, buffers and inverters whose output drives something (the tree
+# builder's dummy loads are inverters with nothing on their output)
+proc passes_clock {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match "sg13g2_*lgcp_*" $master] && ![string match "sg13g2_buf_*" $master]
+    && ![string match "sg13g2_inv_*" $master]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the clock network from the ports, net by net
+set pending {}
+foreach port {clk apb_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 971 "clock port $port not found"
+  }
+  lappend pending [$bterm getNet]
+}
+set trunk {}
+set split 0
+set visited [dict create]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $visited [$net getId]]} {
+    continue
+  }
+  dict set visited [$net getId] 1
+  $net setSigType CLOCK
+  set registers {}
+  set passes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[passes_clock $inst]} {
+      incr passes
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } elseif {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$passes} {
+    continue
+  }
+  # The global router gives its clock layer range only to clock nets that clock no register, so the
+  # registers on a net that also drives a buffer or gate get a buffer of their own.
+  if {[llength $registers]} {
+    set pins [lmap iterm $registers {
+      format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    set buffer [insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 \
+      -buffer_name "clock_leaf_split_$split" -net_name "clock_leaf_split_net_$split"]
+    incr split
+    foreach inst [$block getInsts] {
+      if {[string match "*clock_leaf_split_[expr {$split - 1}]*" [$inst getName]]} {
+        [[$inst findITerm X] getNet] setSigType CLOCK
+      }
+    }
+  }
+  lappend trunk $net
+}
+utl::info FLW 970 "clock trunk nets: [llength $trunk], $split of them split from their registers"
+
+set_routing_layers -clock Metal4-Metal5
+create_ndr -name clock_trunk -spacing {Metal4 0.42 Metal5 0.42} -width {Metal4 0.4 Metal5 0.4}
+foreach net $trunk {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
