@@ -48,7 +48,7 @@ The plan was reviewed before design work against the requirements, and a second 
      - With both pixel memories in one column its bands need 140% density.
      - One pixel memory per column, bands sized from their own cells at no more than about 65%.
      - trial placement band densities, runs table
-     - lane bands 64%, estimator and perfusion bands 150% and 121% of their 784-um bands, spilling west as planned (place-3)
+     - lane bands 67% to 68% after placement, estimator and perfusion spill into the western strip as planned (place-4)
    * - R7
      - medium
      - A length change reaches the previous ensemble's sweep, and a decimation change while armed remaps pixels.
@@ -90,13 +90,13 @@ The plan was reviewed before design work against the requirements, and a second 
      - A stage after the memory read makes the read-to-write distance even.
      - The spare cycle goes only ahead of the read.
      - lane assertions in every bench run, placed timing
-     - assertions hold (bench-1), lane paths -1.7 ns after placement (place-3)
+     - assertions hold (bench-1), lane sums stage +0.04 ns after placement (place-4)
    * - R14
      - medium
      - Eight Booth units per lane could push the block to 44,000 cells.
      - The previous residual's squares reuse the idle multipliers.
      - first synthesis cell count by unit
-     - confirmed, 13,532 cells a lane (synth-1)
+     - confirmed, 14,130 cells a lane (place-4)
    * - R15
      - low
      - In-phase amplitudes 1, 2, 2, 1 give a decorrelation of -0.067.

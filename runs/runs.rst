@@ -35,7 +35,7 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
      - n/a
      - 83,311 cells
    * - place-3
-     - as committed with this table
+     - before the divider and accumulator stages were split
      - detailed placement
      - -5.859
      - -3593
@@ -43,8 +43,17 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
      - n/a
      - n/a
      - 83,437 cells, core 2676.00 x 1674.54 um
-   * - bench-1
+   * - place-4
      - as committed with this table
+     - detailed placement
+     - +0.038
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - 86,012 cells, core 2709.60 x 1697.22 um
+   * - bench-1
+     - before the tree rewrite
      - RTL bench
      - 
      - 
@@ -52,5 +61,14 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
      - 
      - 
      - 10 of 10 runs pass, 60.002 Msamples/s per lane
+   * - mutants-1
+     - as committed with this table
+     - RTL bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bars pass, 8 survivors
 
-Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``bench-1.rst`` (bench speed).
+Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors).
