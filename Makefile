@@ -15,7 +15,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 export NUM_CORES DESIGN_JSON
 STAMP = $(PYTHON_EXE) flow/stage_stamp.py
 
-.PHONY: ci synth floorplan place cts route final eco ci-flow ci-checks ci-checks-bad check-floorplan check-floorplan-bad timing early clean-flow
+.PHONY: ci synth floorplan place cts route final eco eco-run ci-flow ci-checks ci-checks-bad check-floorplan check-floorplan-bad timing early clean-flow
 
 # synthesis, cell count by unit and the outline derived from it
 synth:
@@ -107,7 +107,10 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 
 # own sign-off scripts on the final database, each with a bad input that must fail
-FINAL_DB ?= $(RESULTS)/6_final.odb
+FINAL_DB ?= $(FLOW_BUILD)/results/ihp-sg13g2/tarboro_cfp/eco/6_final.odb
+FINAL_SPEF ?= $(FLOW_BUILD)/results/ihp-sg13g2/tarboro_cfp/eco/6_eco_final.spef
+# the same at each corner's RC, as sign-off times it
+FINAL_SPEF_CORNER ?= $(FLOW_BUILD)/results/ihp-sg13g2/tarboro_cfp/eco/6_eco_final_{corner}.spef
 SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
 OWN = $(FLOW_BUILD)/own
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
@@ -152,7 +155,7 @@ utilization-bad:
 
 clock-skew:
 	mkdir -p $(OWN)
-	ODB=$(FINAL_DB) SPEF=$(RESULTS)/6_final.spef REPORT=$(OWN)/clock_skew.txt $(OPENROAD_PY) scripts/clock_skew.tcl
+	ODB=$(FINAL_DB) SPEF=$(FINAL_SPEF_CORNER) REPORT=$(OWN)/clock_skew.txt $(OPENROAD_PY) scripts/clock_skew.tcl
 
 clock-skew-bad:
 	ODB=$(FINAL_DB) SCRATCH=$(OWN)/clock_skew_bad $(OPENROAD_PY) tests/cases/physreports_bad/clock_skew.tcl
@@ -161,13 +164,13 @@ clock-skew-bad:
 
 current-density:
 	mkdir -p $(OWN)
-	$(PYTHON_EXE) scripts/current_density.py --odb $(FINAL_DB) --spef $(RESULTS)/6_final.spef \
+	$(PYTHON_EXE) scripts/current_density.py --odb $(FINAL_DB) --spef $(subst {corner},slow,$(FINAL_SPEF_CORNER)) \
 		--scratch $(OWN)/current_density --report $(OWN)/current_density.txt
 
 current-density-bad:
 	LEF=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef SCRATCH=$(OWN)/current_density_bad \
 		$(OPENROAD_PY) tests/cases/physreports_bad/current_density.tcl
-	! $(PYTHON_EXE) scripts/current_density.py --odb $(FINAL_DB) --spef $(RESULTS)/6_final.spef \
+	! $(PYTHON_EXE) scripts/current_density.py --odb $(FINAL_DB) --spef $(subst {corner},slow,$(FINAL_SPEF_CORNER)) \
 		--lef $(OWN)/current_density_bad/metal1_table.lef --scratch $(OWN)/current_density_bad/run \
 		--report $(OWN)/current_density_bad.txt
 
@@ -185,7 +188,7 @@ compliance-bad:
 OWN_CHECKS = scan-shift reset-xcheck utilization clock-skew current-density compliance
 OWN_BAD = scan-shift-bad reset-xcheck-bad utilization-bad clock-skew-bad current-density-bad compliance-bad
 .PHONY: signoff own-checks own-checks-bad
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run signoff/tarboro_cfp.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) -k own-checks own-checks-bad || status=1; \
@@ -195,12 +198,17 @@ own-checks: $(OWN_CHECKS)
 own-checks-bad: $(OWN_BAD)
 
 # ECO on the routed block in a variant of its own, then that variant's final report and GDS
-ECO_ODB ?= 6_final.odb
-ECO_SPEF_DIR ?=
+include $(ROOT)/flow/eco/eco.mk
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/tarboro_cfp/eco
-eco:
+eco: final
+	$(STAMP) prepare eco $(FLOW_BUILD)
+	test -f $(ECO_RESULTS)/6_final.gds || $(MAKE) eco-run
+	$(STAMP) record eco $(FLOW_BUILD)
+
+eco-run:
 	mkdir -p $(ECO_RESULTS)
-	ECO_FROM=$(RESULTS) ECO_ODB=$(ECO_ODB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) FLOW_VARIANT=eco \
+	ECO_FROM=$(RESULTS) ECO_ODB=$(ECO_ODB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_CLOCK_TARGET=$(ECO_CLOCK_TARGET) \
+		ECO_ROUNDS=$(ECO_ROUNDS) ECO_RC_SCALE="$(ECO_RC_SCALE)" $(ORFS) FLOW_VARIANT=eco \
 		RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -14,8 +14,8 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
-PREFIX = {"synth": "1_", "floorplan": "2_", "place": "3_", "cts": "4_", "route": "5_", "final": "6_"}
+STAGES = ["synth", "floorplan", "place", "cts", "route", "final", "eco"]
+PREFIX = {"synth": "1_", "floorplan": "2_", "place": "3_", "cts": "4_", "route": "5_", "final": "6_", "eco": ""}
 INPUTS = {
     "synth": ["flow/config.mk", "flow/design_files.py", "flow/stage_stamp.py", "constraints/flow.sdc",
               "flow/synth"],
@@ -24,6 +24,7 @@ INPUTS = {
     "cts": ["flow/cts"],
     "route": ["flow/route"],
     "final": [],
+    "eco": ["flow/eco"],
 }
 TOOLS = [["openroad", "-version"], ["yosys", "-V"]]
 
@@ -54,6 +55,9 @@ def stage_hash(stage):
 
 
 def stage_files(results, logs, stage):
+    # the ECO's results are a variant of their own
+    if stage == "eco":
+        results, logs = results.parent / "eco", logs.parent / "eco"
     prefix = PREFIX[stage]
     found = [p for folder in (results, logs) if folder.is_dir() for p in folder.iterdir()
              if p.name.startswith(prefix)]

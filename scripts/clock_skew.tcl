@@ -58,9 +58,11 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $sdc
   source $platform/setRC.tcl
+  # SPEF may name a file for each corner by {corner}
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    set parasitics "read from $::env(SPEF)"
+    set spef [string map [list "{corner}" $corner] $::env(SPEF)]
+    read_spef $spef
+    set parasitics "read from $spef"
   } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/tarboro_cfp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/tarboro_cfp/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/tarboro_cfp/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/tarboro_cfp/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tarboro_cfp/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -54,132 +54,253 @@ proc net_keys {block instances} {
   return $keys
 }
 
-remove_fillers
-if {![grt::have_routes]} {
-  utl::error FLW 997 "no global routes stored in $::env(ECO_ODB)"
-}
-global_route -start_incremental
-
-# Parasitics: global routes for the nets that repair changes, and for the rest sign-off's extraction of each
-# corner where given, else the flow's own extraction as in its final report.
-estimate_parasitics -global_routing
-if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
+# clock drivers over the fanout limit: clones of the driver in parallel, each with a share of the loads,
+# so the number of stages stays
+proc split_clock_fanout {block limit} {
+  set clones 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match "sg13g2_buf_*" [$master getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    if {$groups < 2} {
+      continue
+    }
+    # strips along the wider side of the loads' box
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set share [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set clone [odb::dbInst_create $block $master "eco_clock_split_$::clock_splits"]
+      set clone_net [odb::dbNet_create $block "eco_clock_split_net_$::clock_splits"]
+      incr ::clock_splits
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect [$input getNet]
+      [$clone findITerm X] connect $clone_net
+      set sum_x 0
+      set sum_y 0
+      foreach load $share {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $clone_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $clone setLocation [expr {$sum_x / [llength $share]}] [expr {$sum_y / [llength $share]}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
   }
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef [file join $::env(RESULTS_DIR) 6_eco_before.spef]
-  read_spef [file join $::env(RESULTS_DIR) 6_eco_before.spef]
+  return $clones
 }
-report_corner_slack "before"
 
-set instances_before [instance_keys $block]
-set nets_before [net_keys $block $instances_before]
+# the routing layers and capacities of the global route, and the clock layer rule
+source $::env(FASTROUTE_TCL)
+source [file join $::env(FLOW_DIR) route capacity.tcl]
+set_routing_layers -clock Metal4-Metal5
 
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+# Kit extraction: the openrcx rules that the kit ships, and the cut resistances of its technology LEF, which the
+# platform's estimates put at a tenth.
+proc kit_cut_resistances {} {
+  set lef [open $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef]
+  set layer ""
+  set cut 0
+  set cuts [dict create]
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+      set layer ""
+    }
+  }
+  close $lef
+  if {[dict size $cuts] < 5} {
+    utl::error FLW 986 "cut resistances not found in the technology LEF"
+  }
+  return $cuts
+}
+set extraction_corner 0
+proc read_kit_extraction {spef} {
+  dict for {layer ohms} [kit_cut_resistances] {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer ne "NULL"} {
+      $tech_layer setResistance $ohms
+    }
+  }
+  if {!$::extraction_corner} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner 1
+  }
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [scaled_spef $spef $corner]
+  }
+}
 
-# Hold repair leaves a few endpoints in each round (RSZ-0064), so each of them gets a delay cell in front of
-# it. Only where setup has 0.5 ns to spare, which covers the cell's delay at the slow corner. The endpoints
-# are collected first, since the paths found go stale once a cell is inserted.
-set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
-set hold_pins [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
-  -endpoint_path_count 1] {$path_end pin}]
+# Sign-off times the slow corner at maximum RC and the fast one at minimum RC, with the capacitance unit of its
+# SPEF scaled by ECO_RC_SCALE; a copy of the SPEF for each corner does the same here.
+proc scaled_spef {spef corner} {
+  set scales [expr {[env_var_exists_and_non_empty ECO_RC_SCALE] ? $::env(ECO_RC_SCALE) : {}}]
+  if {![dict exists $scales $corner]} {
+    utl::error FLW 982 "no capacitance scale for the $corner corner in ECO_RC_SCALE"
+  }
+  set copy [file rootname $spef]_$corner.spef
+  set in [open $spef]
+  set out [open $copy w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {!$found && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * [dict get $scales $corner]}] $unit"
+      set found 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$found} {
+    utl::error FLW 981 "no C_UNIT line in $spef"
+  }
+  return $copy
+}
+
 proc driver_cell {pin} {
   return [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
     -filter "direction==output"]]
 }
-set attempts 0
-set hold_cells 0
-set hold_left {}
-foreach pin $hold_pins {
-  if {[$pin is_top_level_port] || [get_property $pin slack_max] < 0.5} {
-    lappend hold_left [get_full_name $pin]
-    continue
-  }
-  set hold_before [get_property $pin slack_min]
-  insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
-    -buffer_name "eco_hold_$attempts" -net_name "eco_hold_net_$attempts"
-  incr attempts
-  if {[get_property $pin slack_min] > $hold_before} {
-    incr hold_cells
-    continue
-  }
 
-  # The cell's sharp output slew can raise an SRAM's hold time by more than the cell's delay, so the cell goes
-  # again. remove_buffers strips every buffer when given nothing, hence the count of one.
-  set delay [driver_cell $pin]
-  if {[llength $delay] != 1} {
-    utl::error FLW 998 "no single delay cell found ahead of [get_full_name $pin]"
+# Pad buffers of the clock tree, lowest first, over the latest sinks: once the routed block is extracted, the tree
+# that was balanced on estimates runs late. A pad goes only if the sinks below it stay within the skew limit of
+# the target. Arrivals here carry the late derate of constraints/flow.sdc.
+proc clock_chain_pads {iterm} {
+  set pads {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match "clock_pad_*" [lindex [split [$driver getName] /] end]]} {
+      lappend pads [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      break
+    }
   }
-  set delay_name [get_full_name $delay]
-  remove_buffers $delay
-  if {[llength [driver_cell $pin]] && [get_full_name [driver_cell $pin]] eq $delay_name} {
-    utl::error FLW 999 "delay cell $delay_name could not be removed"
+  return $pads
+}
+proc trim_clock_pads {block target skew limit} {
+  set late_derate 1.05
+  set sinks {}
+  set below [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set pads [clock_chain_pads $iterm]
+    lappend sinks [list $pin $pads]
+    foreach pad $pads {
+      dict lappend below $pad $pin
+    }
   }
-  lappend hold_left [get_full_name $pin]
+  set removed 0
+  set skipped {}
+  while {$removed < $limit} {
+    set latest -1e9
+    set latest_pads {}
+    foreach sink $sinks {
+      lassign $sink pin pads
+      set arrival [expr {[get_property $pin arrival_max_rise] / $late_derate}]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pads $pads
+        set latest_pin [get_full_name $pin]
+      }
+    }
+    if {$latest <= $target} {
+      break
+    }
+    set chosen ""
+    foreach pad $latest_pads {
+      if {$pad in $skipped || [$block findInst $pad] eq "NULL"} {
+        continue
+      }
+      set earliest 1e9
+      foreach pin [dict get $below $pad] {
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise] / $late_derate)}]
+      }
+      # a pad is worth about 0.1 ns at the slow corner
+      if {$earliest - 0.15 >= $target - $skew} {
+        set chosen $pad
+        break
+      }
+      lappend skipped $pad
+    }
+    if {$chosen eq ""} {
+      utl::warn FLW 985 [format "clock sink %s at %.3f ns has no pad left to remove" $latest_pin $latest]
+      break
+    }
+    set inst [$block findInst $chosen]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    # The emptied net goes at the end: a net destroyed here stays on the estimator's list of stale nets, and
+    # repair then stops with EST-0104.
+    odb::dbInst_destroy $inst
+    lappend ::emptied_nets [$output getName]
+    incr removed
+    utl::info FLW 984 [format "clock pad %s removed over %s at %.3f ns" $chosen $latest_pin $latest]
+  }
+  return $removed
 }
-utl::info FLW 992 "$hold_cells delay cells ahead of hold endpoints left by repair_timing"
-foreach name $hold_left {
-  utl::warn FLW 993 "hold endpoint $name left as it is: a port, too little setup slack, or no gain from a delay cell"
-}
-report_corner_slack "after repair"
 
-# Unchanged cells stay where they are: only new and resized cells are legalized.
-set instances_after [instance_keys $block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
-    && [dict get $instances_before $name] eq [dict get $instances_after $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc timing_clean {} {
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} {
+      return 0
+    }
   }
+  return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
-source [file join $::env(FLOW_DIR) rules padding.tcl]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# changed cells for sign-off's frozen placement
-set instances_after [instance_keys $block]
-set changes [open [file join $::env(REPORTS_DIR) 6_eco_cells.txt] w]
-dict for {name key} $instances_after {
-  if {![dict exists $instances_before $name]} {
-    puts $changes "added $name [lindex $key 0]"
-  } elseif {[lindex [dict get $instances_before $name] 0] ne [lindex $key 0]} {
-    puts $changes "resized $name [lindex [dict get $instances_before $name] 0] [lindex $key 0]"
-  } elseif {[dict get $instances_before $name] ne $key} {
-    puts $changes "moved $name"
-  }
-}
-dict for {name key} $instances_before {
-  if {![dict exists $instances_after $name]} {
-    puts $changes "removed $name [lindex $key 0]"
-  }
-}
-close $changes
-
-# wires off every net whose pins changed or moved
-set nets_after [net_keys $block $instances_after]
-set rewired 0
-dict for {name pins} $nets_after {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-utl::info FLW 994 "$rewired routed nets changed, their wires removed"
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
 # An ECO's detailed route can stop on a pin without access point (DRT-1231) on nets that it did not touch.
 # Those nets lose their wires too, and the route runs again.
@@ -225,20 +346,183 @@ proc route_detailed {block arguments} {
     utl::warn FLW 995 "detailed route stopped on pins without access, [llength $nets] nets unrouted and routed again"
   }
 }
-route_detailed $block $route_args
+
+remove_fillers
+if {![grt::have_routes]} {
+  utl::error FLW 997 "no global routes stored in $::env(ECO_ODB)"
+}
+set instances_first [instance_keys $block]
+set rounds [expr {[env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 3}]
+set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+set attempts 0
+set ::clock_splits 0
+set_max_fanout 8 [current_design]
+set ::emptied_nets {}
+
+# Each round: parasitics of the routed block, repair, legalization of what changed, and routing again.
+for {set round 1} {$round <= $rounds} {incr round} {
+  # Parasitics: global routes for the nets that repair changes, and for the rest sign-off's extraction of each
+  # corner in the first round where given, else the kit's extraction.
+  set spef [file join $::env(RESULTS_DIR) 6_eco_round$round.spef]
+  if {$round > 1 || ![env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+    read_kit_extraction $spef
+    report_corner_slack "round $round, routed"
+    if {[timing_clean]} {
+      break
+    }
+  }
+  global_route -start_incremental
+  set instances_before [instance_keys $block]
+  set nets_before [net_keys $block $instances_before]
+  if {$round == 1} {
+    utl::info FLW 987 "[split_clock_fanout $block 8] clock buffers added beside drivers over the fanout limit"
+  }
+  set spef_files [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set spef_files $corner [file rootname $spef]_$corner.spef
+    if {$round == 1 && [env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+      set given [glob -nocomplain [file join $::env(ECO_SPEF_DIR) ${corner}_*.spef]]
+      if {[llength $given] != 1} {
+        utl::error FLW 988 "no single SPEF for the $corner corner in $::env(ECO_SPEF_DIR)"
+      }
+      dict set spef_files $corner [lindex $given 0]
+    }
+  }
+  # Pads go ahead of the first estimate, on the extracted parasitics alone.
+  if {$round == 1 && [env_var_exists_and_non_empty ECO_CLOCK_TARGET]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner [dict get $spef_files $corner]
+    }
+    utl::info FLW 983 "[trim_clock_pads $block $::env(ECO_CLOCK_TARGET) 0.6 60] clock pads removed"
+  }
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [dict get $spef_files $corner]
+  }
+  report_corner_slack "round $round, before repair"
+
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+
+  # Hold repair leaves a few endpoints in each round (RSZ-0064), so each of them gets a delay cell in front of
+  # it. Only where setup has 0.5 ns to spare, which covers the cell's delay at the slow corner. The endpoints
+  # are collected first, since the paths found go stale once a cell is inserted.
+  set hold_pins [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+    -endpoint_path_count 1] {$path_end pin}]
+  set hold_cells 0
+  set hold_left {}
+  foreach pin $hold_pins {
+    if {[$pin is_top_level_port] || [get_property $pin slack_max] < 0.5} {
+      lappend hold_left [get_full_name $pin]
+      continue
+    }
+    set hold_before [get_property $pin slack_min]
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
+      -buffer_name "eco_hold_$attempts" -net_name "eco_hold_net_$attempts"
+    incr attempts
+    if {[get_property $pin slack_min] > $hold_before} {
+      incr hold_cells
+      continue
+    }
+
+    # The cell's sharp output slew can raise an SRAM's hold time by more than the cell's delay, so the cell goes
+    # again. remove_buffers strips every buffer when given nothing, hence the count of one.
+    set delay [driver_cell $pin]
+    if {[llength $delay] != 1} {
+      utl::error FLW 998 "no single delay cell found ahead of [get_full_name $pin]"
+    }
+    set delay_name [get_full_name $delay]
+    remove_buffers $delay
+    if {[llength [driver_cell $pin]] && [get_full_name [driver_cell $pin]] eq $delay_name} {
+      utl::error FLW 999 "delay cell $delay_name could not be removed"
+    }
+    lappend hold_left [get_full_name $pin]
+  }
+  utl::info FLW 992 "$hold_cells delay cells ahead of hold endpoints left by repair_timing"
+  foreach name $hold_left {
+    utl::warn FLW 993 "hold endpoint $name left as it is: a port, too little setup slack, or no gain from a delay cell"
+  }
+  report_corner_slack "round $round, after repair"
+
+  # Unchanged cells stay where they are: only new and resized cells are legalized, and in the first round the
+  # diodes of the antenna repair, which were placed without the padding.
+  set instances_after [instance_keys $block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
+      && ($round > 1 || [[$inst getMaster] getName] ne "sg13g2_antennanp")
+      && [dict get $instances_before $name] eq [dict get $instances_after $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source [file join $::env(FLOW_DIR) rules padding.tcl]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # wires off every net whose pins changed or moved
+  set nets_after [net_keys $block [instance_keys $block]]
+  set rewired 0
+  dict for {name pins} $nets_after {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rewired
+    }
+  }
+  utl::info FLW 994 "round $round: $rewired routed nets changed, their wires removed"
+  global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco$round.rpt]
+  route_detailed $block $route_args
+}
 
 # Rerouted nets can break the antenna rule again.
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
-  set rounds 0
-  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
     route_detailed $block $route_args
-    incr rounds
+    incr antenna_rounds
   }
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
 if {![design_is_routed]} {
   utl::error FLW 996 "the ECO left nets unrouted"
+}
+read_kit_extraction [file join $::env(RESULTS_DIR) 6_eco_final.spef]
+report_corner_slack "after the ECO"
+
+# changed cells for sign-off's frozen placement
+set instances_after [instance_keys $block]
+set changes [open [file join $::env(REPORTS_DIR) 6_eco_cells.txt] w]
+dict for {name key} $instances_after {
+  if {![dict exists $instances_first $name]} {
+    puts $changes "added $name [lindex $key 0]"
+  } elseif {[lindex [dict get $instances_first $name] 0] ne [lindex $key 0]} {
+    puts $changes "resized $name [lindex [dict get $instances_first $name] 0] [lindex $key 0]"
+  } elseif {[dict get $instances_first $name] ne $key} {
+    puts $changes "moved $name"
+  }
+}
+dict for {name key} $instances_first {
+  if {![dict exists $instances_after $name]} {
+    puts $changes "removed $name [lindex $key 0]"
+  }
+}
+close $changes
+
+foreach name $::emptied_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,8 @@
+# ECO settings: the routed database it starts from, SPEF files of a sign-off run to start from in place of the
+# kit's extraction, the latest clock arrival at the slow corner that pad removal aims at (ns), and rounds
+ECO_ODB ?= 6_final.odb
+ECO_SPEF_DIR ?=
+ECO_CLOCK_TARGET ?= 2.95
+ECO_ROUNDS ?= 3
+# capacitance scale by corner, as sign-off's maximum and minimum RC corners have it
+ECO_RC_SCALE ?= slow 1.12 fast 0.88
