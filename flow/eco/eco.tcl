@@ -259,12 +259,8 @@ proc trim_clock_pads {block target skew limit} {
       if {$pad in $skipped || [$block findInst $pad] eq "NULL"} {
         continue
       }
-      set earliest 1e9
-      foreach pin [dict get $below $pad] {
-        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise] / $late_derate)}]
-      }
       # a pad is worth about 0.1 ns at the slow corner
-      if {$earliest - 0.15 >= $target - $skew} {
+      if {[pad_earliest $pad $below $late_derate] - 0.15 >= $target - $skew} {
         set chosen $pad
         break
       }
@@ -274,23 +270,72 @@ proc trim_clock_pads {block target skew limit} {
       utl::warn FLW 985 [format "clock sink %s at %.3f ns has no pad left to remove" $latest_pin $latest]
       break
     }
-    set inst [$block findInst $chosen]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    # The emptied net goes at the end: a net destroyed here stays on the estimator's list of stale nets, and
-    # repair then stops with EST-0104.
-    odb::dbInst_destroy $inst
-    lappend ::emptied_nets [$output getName]
+    remove_clock_pad $block $chosen
     incr removed
     utl::info FLW 984 [format "clock pad %s removed over %s at %.3f ns" $chosen $latest_pin $latest]
   }
+
+  # An SRAM's read path leaves little room after its clock-to-output, so an SRAM with a late output gets its
+  # clock earlier, down to 0.25 ns ahead of the register mean (0.3 allowed).
+  set total 0.0
+  set count 0
+  foreach sink $sinks {
+    set pin [lindex $sink 0]
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise] / $late_derate}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  foreach sink $sinks {
+    lassign $sink pin pads
+    set cell [get_cells -of_objects $pin]
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    foreach pad $pads {
+      set worst 1e9
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        set worst [expr {min($worst, [get_property $output slack_max])}]
+      }
+      set arrival [expr {[get_property $pin arrival_max_rise] / $late_derate}]
+      if {$worst >= 0 || $removed >= $limit || $arrival - 0.12 < $mean - 0.25} {
+        break
+      }
+      if {[$block findInst $pad] eq "NULL" || [pad_earliest $pad $below $late_derate] - 0.15 < $target - $skew} {
+        continue
+      }
+      remove_clock_pad $block $pad
+      incr removed
+      utl::info FLW 984 [format "clock pad %s removed over %s at %.3f ns, output slack %.3f ns" $pad \
+        [get_full_name $pin] $arrival $worst]
+    }
+  }
   return $removed
+}
+
+proc pad_earliest {pad below late_derate} {
+  set earliest 1e9
+  foreach pin [dict get $below $pad] {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise] / $late_derate)}]
+  }
+  return $earliest
+}
+
+proc remove_clock_pad {block name} {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  # The emptied net goes at the end: a net destroyed here stays on the estimator's list of stale nets, and
+  # repair then stops with EST-0104.
+  odb::dbInst_destroy $inst
+  lappend ::emptied_nets [$output getName]
 }
 
 proc timing_clean {} {
@@ -302,7 +347,8 @@ proc timing_clean {} {
   return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
 
-# An ECO's detailed route can stop on a pin without access point (DRT-1231) on nets that it did not touch.
+# An ECO's detailed route can stop on a pin without access point (DRT-1231), or on a wire of its own first run
+# that it reads back as non-orthogonal (DRT-1010, at off-grid SRAM and port pins), on nets that it did not touch.
 # Those nets lose their wires too, and the route runs again.
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -318,10 +364,15 @@ proc route_detailed {block arguments} {
     if {!$failed} {
       return
     }
-    if {$attempt == 3 || ![string match "*DRT-1231*" $message]} {
+    if {$attempt == 3 || (![string match "*DRT-1231*" $message] && ![string match "*DRT-1010*" $message])} {
       error $message
     }
     set nets {}
+    foreach line [lsearch -all -inline [split $log \n] "*DRT-1010*"] {
+      if {[regexp {on net (\S+)\s*$} $line -> name] && [$block findNet $name] ne "NULL"} {
+        lappend nets [$block findNet $name]
+      }
+    }
     foreach line [lsearch -all -inline [split $log \n] "*DRT-1231*"] {
       foreach word [regexp -all -inline {\S+/\S+} $line] {
         set word [string trimright $word .,:)]
@@ -343,7 +394,7 @@ proc route_detailed {block arguments} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    utl::warn FLW 995 "detailed route stopped on pins without access, [llength $nets] nets unrouted and routed again"
+    utl::warn FLW 995 "detailed route stopped on [llength $nets] nets (DRT-1231 or DRT-1010), unrouted and routed again"
   }
 }
 
