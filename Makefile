@@ -197,6 +197,11 @@ signoff: eco
 own-checks: $(OWN_CHECKS)
 own-checks-bad: $(OWN_BAD)
 
+# picture of the routed block for the records
+.PHONY: picture
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(FLOW_BUILD)/results/ihp-sg13g2/tarboro_cfp/eco/6_final.gds --out runs/routed.png
+
 # ECO on the routed block in a variant of its own, then that variant's final report and GDS
 include $(ROOT)/flow/eco/eco.mk
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/tarboro_cfp/eco
