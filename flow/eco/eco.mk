@@ -3,6 +3,6 @@
 ECO_ODB ?= 6_final.odb
 ECO_SPEF_DIR ?=
 ECO_CLOCK_TARGET ?= 2.95
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 2
 # capacitance scale by corner, as sign-off's maximum and minimum RC corners have it
 ECO_RC_SCALE ?= slow 1.12 fast 0.88

@@ -531,6 +531,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   utl::info FLW 994 "round $round: $rewired routed nets changed, their wires removed"
   global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco$round.rpt]
+
+  # The router cannot read back its own wires at off-grid SRAM and port pins from the database it wrote
+  # (DRT-1010, about 50 nets at each try), so those nets are routed afresh.
+  if {$round == 1} {
+    set pin_nets 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set at_pin [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set at_pin 1
+        }
+      }
+      if {$at_pin} {
+        odb::dbWire_destroy [$net getWire]
+        incr pin_nets
+      }
+    }
+    utl::info FLW 980 "$pin_nets routed nets at SRAM and port pins unrouted"
+  }
   route_detailed $block $route_args
 }
 
