@@ -6,3 +6,5 @@ ECO_CLOCK_TARGET ?= 2.95
 ECO_ROUNDS ?= 2
 # capacitance scale by corner, as sign-off's maximum and minimum RC corners have it
 ECO_RC_SCALE ?= slow 1.12 fast 0.88
+# threads, fixed so that a rebuild repeats the run
+ECO_THREADS ?= 12

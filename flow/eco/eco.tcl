@@ -532,26 +532,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   utl::info FLW 994 "round $round: $rewired routed nets changed, their wires removed"
   global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco$round.rpt]
 
-  # The router cannot read back its own wires at off-grid SRAM and port pins from the database it wrote
-  # (DRT-1010, about 50 nets at each try), so those nets are routed afresh.
+  # A new session's router misreads the wires of the database that route-1 wrote: vias at off-grid SRAM and
+  # port pins go missing (DRT-1010), and an incremental route of the rest started at 843,000 violations, mostly
+  # shorts and minimum areas. So the first round routes every signal net afresh on the global routes; later
+  # rounds and the antenna round reroute incrementally in this session.
   if {$round == 1} {
-    set pin_nets 0
+    set unrouted 0
     foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-      }
-      set at_pin [llength [$net getBTerms]]
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          set at_pin 1
-        }
-      }
-      if {$at_pin} {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr pin_nets
+        incr unrouted
       }
     }
-    utl::info FLW 980 "$pin_nets routed nets at SRAM and port pins unrouted"
+    utl::info FLW 980 "$unrouted signal nets unrouted for a route afresh"
   }
   route_detailed $block $route_args
 }
