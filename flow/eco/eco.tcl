@@ -446,7 +446,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     utl::info FLW 983 "[trim_clock_pads $block $::env(ECO_CLOCK_TARGET) 0.6 60] clock pads removed"
   }
-  estimate_parasitics -global_routing
+  # After the first round's route afresh, the global routes of some nets no longer reach all their pins
+  # (RSZ-0074 in repair), so later rounds estimate the nets that repair changes from placement.
+  if {$round == 1} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner [dict get $spef_files $corner]
   }
@@ -547,6 +553,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     utl::info FLW 980 "$unrouted signal nets unrouted for a route afresh"
   }
   route_detailed $block $route_args
+  write_db [file join $::env(RESULTS_DIR) 6_eco_round$round.odb]
 }
 
 # Rerouted nets can break the antenna rule again.
