@@ -42,7 +42,7 @@ The plan was reviewed before design work against the requirements, and a second 
      - Three rails in four cannot reach the grid through a straight stack past the reserved Metal5 tracks.
      - Rail stacks jog on Metal4 to the middle of a free track group.
      - flow ``grid`` and ``ir`` checks, compliance report
-     - ``grid`` passes on the routed block; the flow's IR figure is 4.1% on VDD against 3% (route-1, open)
+     - ``grid`` and ``ir`` pass on the routed block, 0.17% drop on VDD and 0.19% on VSS (signoff-1)
    * - R6
      - high
      - With both pixel memories in one column its bands need 140% density.

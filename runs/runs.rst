@@ -116,5 +116,23 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
      - 153
      - 0
      - 5 antenna nets, skew 0.609 ns, insertion 3.152 ns
+   * - signoff-1
+     - RTL frozen
+     - whole sign-off run on route-1, DRC unfinished
+     - -2.904
+     - -26.26
+     - -0.188
+     - n/a
+     - n/a
+     - IR 0.17% VDD, 0.19% VSS; LVS, gatesim, equiv, routing pass
+   * - eco-1
+     - RTL frozen
+     - ECO round 2, router crashed
+     - -0.769
+     - -3.03
+     - -0.064
+     - n/a
+     - 0
+     - round-1 database, kit extraction; 18 clock pads removed, 25 fanout splits
 
-Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors), ``mutants-2.rst`` (survivors answered, coverage), ``grt-1.rst`` (stock tree, memory-row overflow), ``cts-2.rst`` (the trunk), ``route-1.rst`` (routing of the trunk tree).
+Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors), ``mutants-2.rst`` (survivors answered, coverage), ``grt-1.rst`` (stock tree, memory-row overflow), ``cts-2.rst`` (the trunk), ``route-1.rst`` (routing of the trunk tree), ``signoff-1.rst`` (whole sign-off run on route-1), ``eco-1.rst`` (the ECO stage).
