@@ -210,10 +210,17 @@ eco: final
 	test -f $(ECO_RESULTS)/6_final.gds || $(MAKE) eco-run
 	$(STAMP) record eco $(FLOW_BUILD)
 
+# one session a round, each from the database of the round before; OpenSTA reads a script line by line as it
+# runs, so the session runs a copy
 eco-run:
 	mkdir -p $(ECO_RESULTS)
-	ECO_FROM=$(RESULTS) ECO_ODB=$(ECO_ODB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_CLOCK_TARGET=$(ECO_CLOCK_TARGET) \
-		ECO_ROUNDS=$(ECO_ROUNDS) ECO_RC_SCALE="$(ECO_RC_SCALE)" $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
-		RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	cp $(ROOT)/flow/eco/eco.tcl $(ECO_RESULTS)/eco.tcl
+	set -e; for round in $$(seq $(ECO_FIRST_ROUND) $(ECO_ROUNDS)); do \
+		if [ $$round = 1 ]; then from=$(RESULTS); odb=$(ECO_ODB); \
+		else from=$(ECO_RESULTS); odb=6_eco_round$$((round - 1)).odb; fi; \
+		ECO_FROM=$$from ECO_ODB=$$odb ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+			ECO_CLOCK_TARGET=$(ECO_CLOCK_TARGET) ECO_MARGINS="$(ECO_MARGINS)" ECO_RC_SCALE="$(ECO_RC_SCALE)" $(ORFS) NUM_CORES=$(ECO_THREADS) \
+			FLOW_VARIANT=eco RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco_round$$round run; \
+	done
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds

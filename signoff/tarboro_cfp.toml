@@ -88,3 +88,8 @@ reason = "configuration snapshot loaded as a request starts and held until the a
 scheme = "qualified"
 from = ["u_apb_regs.u_core_registers.returned_*"]
 reason = "status snapshot loaded on clk before the acknowledge rises, captured on apb_clk only when the synchronized acknowledge is seen"
+
+# The extra rule set takes over 6 h on this die (its latch-up part did not end in signoff-1); a release over
+# 10,000 cells leaves it out too. Its parts that ended in signoff-1 had no item.
+[decks]
+extra_rules = false

@@ -1,7 +1,7 @@
 # Cell-and-metal ECO on the routed block for its last setup, hold, slew and capacitance misses
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {ECO_FROM ECO_ODB} {
+foreach name {ECO_FROM ECO_ODB ECO_ROUND} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 989 "$name is not set"
   }
@@ -335,16 +335,6 @@ proc remove_clock_pad {block name} {
   # The emptied net goes at the end: a net destroyed here stays on the estimator's list of stale nets, and
   # repair then stops with EST-0104.
   odb::dbInst_destroy $inst
-  lappend ::emptied_nets [$output getName]
-}
-
-proc timing_clean {} {
-  foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} {
-      return 0
-    }
-  }
-  return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
 
 # An ECO's detailed route can stop on a pin without access point (DRT-1231), or on a wire of its own first run
@@ -403,157 +393,163 @@ if {![grt::have_routes]} {
   utl::error FLW 997 "no global routes stored in $::env(ECO_ODB)"
 }
 set instances_first [instance_keys $block]
-set rounds [expr {[env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 3}]
+set round $::env(ECO_ROUND)
+set rounds [expr {[env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2}]
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
 set attempts 0
 set ::clock_splits 0
 set_max_fanout 8 [current_design]
-set ::emptied_nets {}
 
-# Each round: parasitics of the routed block, repair, legalization of what changed, and routing again.
-for {set round 1} {$round <= $rounds} {incr round} {
-  # Parasitics: global routes for the nets that repair changes, and for the rest sign-off's extraction of each
-  # corner in the first round where given, else the kit's extraction.
-  set spef [file join $::env(RESULTS_DIR) 6_eco_round$round.spef]
-  if {$round > 1 || ![env_var_exists_and_non_empty ECO_SPEF_DIR]} {
-    read_kit_extraction $spef
-    report_corner_slack "round $round, routed"
-    if {[timing_clean]} {
-      break
+# One round a session: parasitics of the routed block, repair, legalization of what changed, and routing again.
+# A second round in the session of the first crashed (SIGSEGV) in global_route -end_incremental.
+# Parasitics: global routes for the nets that repair changes, and for the rest sign-off's extraction of each
+# corner in the first round where given, else the kit's extraction.
+set spef [file join $::env(RESULTS_DIR) 6_eco_round$round.spef]
+if {$round > 1 || ![env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+  read_kit_extraction $spef
+  report_corner_slack "round $round, routed"
+}
+global_route -start_incremental
+set instances_before [instance_keys $block]
+set nets_before [net_keys $block $instances_before]
+if {$round == 1} {
+  utl::info FLW 987 "[split_clock_fanout $block 8] clock buffers added beside drivers over the fanout limit"
+}
+set spef_files [dict create]
+foreach corner $::env(CORNERS) {
+  dict set spef_files $corner [file rootname $spef]_$corner.spef
+  if {$round == 1 && [env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+    set given [glob -nocomplain [file join $::env(ECO_SPEF_DIR) ${corner}_*.spef]]
+    if {[llength $given] != 1} {
+      utl::error FLW 988 "no single SPEF for the $corner corner in $::env(ECO_SPEF_DIR)"
     }
+    dict set spef_files $corner [lindex $given 0]
   }
-  global_route -start_incremental
-  set instances_before [instance_keys $block]
-  set nets_before [net_keys $block $instances_before]
-  if {$round == 1} {
-    utl::info FLW 987 "[split_clock_fanout $block 8] clock buffers added beside drivers over the fanout limit"
-  }
-  set spef_files [dict create]
-  foreach corner $::env(CORNERS) {
-    dict set spef_files $corner [file rootname $spef]_$corner.spef
-    if {$round == 1 && [env_var_exists_and_non_empty ECO_SPEF_DIR]} {
-      set given [glob -nocomplain [file join $::env(ECO_SPEF_DIR) ${corner}_*.spef]]
-      if {[llength $given] != 1} {
-        utl::error FLW 988 "no single SPEF for the $corner corner in $::env(ECO_SPEF_DIR)"
-      }
-      dict set spef_files $corner [lindex $given 0]
-    }
-  }
-  # Pads go ahead of the first estimate, on the extracted parasitics alone.
-  if {$round == 1 && [env_var_exists_and_non_empty ECO_CLOCK_TARGET]} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner [dict get $spef_files $corner]
-    }
-    utl::info FLW 983 "[trim_clock_pads $block $::env(ECO_CLOCK_TARGET) 0.6 60] clock pads removed"
-  }
-  # After the first round's route afresh, the global routes of some nets no longer reach all their pins
-  # (RSZ-0074 in repair), so later rounds estimate the nets that repair changes from placement.
-  if {$round == 1} {
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
+}
+# Pads go ahead of the first estimate, on the extracted parasitics alone.
+if {$round == 1 && [env_var_exists_and_non_empty ECO_CLOCK_TARGET]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner [dict get $spef_files $corner]
   }
-  report_corner_slack "round $round, before repair"
+  utl::info FLW 983 "[trim_clock_pads $block $::env(ECO_CLOCK_TARGET) 0.6 60] clock pads removed"
+}
+# After the first round's route afresh, the global routes of some nets no longer reach all their pins
+# (RSZ-0074 in repair), so later rounds estimate the nets that repair changes from placement.
+if {$round == 1} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [dict get $spef_files $corner]
+}
+report_corner_slack "round $round, before repair"
 
-  repair_design_helper
-  repair_timing_helper -setup
-  repair_timing_helper -hold
+# Repair sizes routed nets by their Steiner trees, which understate detoured routes: at no margin, 58 slew and
+# capacitance misses on the extracted parasitics survived round 2. Margins in percent, a round each.
+set margin [lindex [expr {[env_var_exists_and_non_empty ECO_MARGINS] ? $::env(ECO_MARGINS) : 0}] [expr {$round - 1}]]
+if {$margin ne ""} {
+  set ::env(SLEW_MARGIN) $margin
+  set ::env(CAP_MARGIN) $margin
+}
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
 
-  # Hold repair leaves a few endpoints in each round (RSZ-0064), so each of them gets a delay cell in front of
-  # it. Only where setup has 0.5 ns to spare, which covers the cell's delay at the slow corner. The endpoints
-  # are collected first, since the paths found go stale once a cell is inserted.
-  set hold_pins [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
-    -endpoint_path_count 1] {$path_end pin}]
-  set hold_cells 0
-  set hold_left {}
-  foreach pin $hold_pins {
-    if {[$pin is_top_level_port] || [get_property $pin slack_max] < 0.5} {
-      lappend hold_left [get_full_name $pin]
-      continue
-    }
-    set hold_before [get_property $pin slack_min]
-    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
-      -buffer_name "eco_hold_$attempts" -net_name "eco_hold_net_$attempts"
-    incr attempts
-    if {[get_property $pin slack_min] > $hold_before} {
-      incr hold_cells
-      continue
-    }
-
-    # The cell's sharp output slew can raise an SRAM's hold time by more than the cell's delay, so the cell goes
-    # again. remove_buffers strips every buffer when given nothing, hence the count of one.
-    set delay [driver_cell $pin]
-    if {[llength $delay] != 1} {
-      utl::error FLW 998 "no single delay cell found ahead of [get_full_name $pin]"
-    }
-    set delay_name [get_full_name $delay]
-    remove_buffers $delay
-    if {[llength [driver_cell $pin]] && [get_full_name [driver_cell $pin]] eq $delay_name} {
-      utl::error FLW 999 "delay cell $delay_name could not be removed"
-    }
+# Hold repair leaves a few endpoints in each round (RSZ-0064), so each of them gets a delay cell in front of
+# it. Only where setup has 0.5 ns to spare, which covers the cell's delay at the slow corner. The endpoints
+# are collected first, since the paths found go stale once a cell is inserted.
+set hold_pins [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+  -endpoint_path_count 1] {$path_end pin}]
+set hold_cells 0
+set hold_left {}
+foreach pin $hold_pins {
+  if {[$pin is_top_level_port] || [get_property $pin slack_max] < 0.5} {
     lappend hold_left [get_full_name $pin]
+    continue
   }
-  utl::info FLW 992 "$hold_cells delay cells ahead of hold endpoints left by repair_timing"
-  foreach name $hold_left {
-    utl::warn FLW 993 "hold endpoint $name left as it is: a port, too little setup slack, or no gain from a delay cell"
+  set hold_before [get_property $pin slack_min]
+  insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
+    -buffer_name "eco_hold_$attempts" -net_name "eco_hold_net_$attempts"
+  incr attempts
+  if {[get_property $pin slack_min] > $hold_before} {
+    incr hold_cells
+    continue
   }
-  report_corner_slack "round $round, after repair"
 
-  # Unchanged cells stay where they are: only new and resized cells are legalized, and in the first round the
-  # diodes of the antenna repair, which were placed without the padding.
-  set instances_after [instance_keys $block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
-      && ($round > 1 || [[$inst getMaster] getName] ne "sg13g2_antennanp")
-      && [dict get $instances_before $name] eq [dict get $instances_after $name]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  # The cell's sharp output slew can raise an SRAM's hold time by more than the cell's delay, so the cell goes
+  # again. remove_buffers strips every buffer when given nothing, hence the count of one.
+  set delay [driver_cell $pin]
+  if {[llength $delay] != 1} {
+    utl::error FLW 998 "no single delay cell found ahead of [get_full_name $pin]"
   }
-  source [file join $::env(FLOW_DIR) rules padding.tcl]
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set delay_name [get_full_name $delay]
+  remove_buffers $delay
+  if {[llength [driver_cell $pin]] && [get_full_name [driver_cell $pin]] eq $delay_name} {
+    utl::error FLW 999 "delay cell $delay_name could not be removed"
   }
-  check_placement -verbose
+  lappend hold_left [get_full_name $pin]
+}
+utl::info FLW 992 "$hold_cells delay cells ahead of hold endpoints left by repair_timing"
+foreach name $hold_left {
+  utl::warn FLW 993 "hold endpoint $name left as it is: a port, too little setup slack, or no gain from a delay cell"
+}
+report_corner_slack "round $round, after repair"
 
-  # wires off every net whose pins changed or moved
-  set nets_after [net_keys $block [instance_keys $block]]
-  set rewired 0
-  dict for {name pins} $nets_after {
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
-      continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rewired
-    }
+# Unchanged cells stay where they are: only new and resized cells are legalized, and in the first round the
+# diodes of the antenna repair, which were placed without the padding.
+set instances_after [instance_keys $block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
+    && ($round > 1 || [[$inst getMaster] getName] ne "sg13g2_antennanp")
+    && [dict get $instances_before $name] eq [dict get $instances_after $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  utl::info FLW 994 "round $round: $rewired routed nets changed, their wires removed"
-  global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco$round.rpt]
+}
+source [file join $::env(FLOW_DIR) rules padding.tcl]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-  # A new session's router misreads the wires of the database that route-1 wrote: vias at off-grid SRAM and
-  # port pins go missing (DRT-1010), and an incremental route of the rest started at 843,000 violations, mostly
-  # shorts and minimum areas. So the first round routes every signal net afresh on the global routes; later
-  # rounds and the antenna round reroute incrementally in this session.
-  if {$round == 1} {
-    set unrouted 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
-      }
-    }
-    utl::info FLW 980 "$unrouted signal nets unrouted for a route afresh"
+# wires off every net whose pins changed or moved
+set nets_after [net_keys $block [instance_keys $block]]
+set rewired 0
+dict for {name pins} $nets_after {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+    continue
   }
-  route_detailed $block $route_args
-  write_db [file join $::env(RESULTS_DIR) 6_eco_round$round.odb]
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+utl::info FLW 994 "round $round: $rewired routed nets changed, their wires removed"
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco$round.rpt]
+
+# A new session's router misreads the wires of the database that route-1 wrote: vias at off-grid SRAM and
+# port pins go missing (DRT-1010), and an incremental route of the rest started at 843,000 violations, mostly
+# shorts and minimum areas. So each round routes every signal net afresh on the global routes; the antenna
+# round reroutes incrementally in the same session.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+utl::info FLW 980 "$unrouted signal nets unrouted for a route afresh"
+route_detailed $block $route_args
+write_db [file join $::env(RESULTS_DIR) 6_eco_round$round.odb]
+file copy -force [file join $::env(ECO_FROM) [file rootname $::env(ECO_ODB)].sdc] \
+  [file join $::env(RESULTS_DIR) 6_eco_round$round.sdc]
+if {$round < $rounds} {
+  exit
 }
 
 # Rerouted nets can break the antenna rule again.
@@ -572,9 +568,9 @@ if {![design_is_routed]} {
 read_kit_extraction [file join $::env(RESULTS_DIR) 6_eco_final.spef]
 report_corner_slack "after the ECO"
 
-# changed cells for sign-off's frozen placement
+# cells that this session changed
 set instances_after [instance_keys $block]
-set changes [open [file join $::env(REPORTS_DIR) 6_eco_cells.txt] w]
+set changes [open [file join $::env(REPORTS_DIR) 6_eco_cells_round$round.txt] w]
 dict for {name key} $instances_after {
   if {![dict exists $instances_first $name]} {
     puts $changes "added $name [lindex $key 0]"
@@ -591,9 +587,9 @@ dict for {name key} $instances_first {
 }
 close $changes
 
-foreach name $::emptied_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+# nets emptied by pad removal in this session or an earlier one
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
     odb::dbNet_destroy $net
   }
 }
