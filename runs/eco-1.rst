@@ -31,8 +31,9 @@ what changed, and routing again, until timing is clean or two rounds have run. N
    8    round 1 routed clean; round 2's repair stopped  later rounds estimate repaired nets from placement,
         on ``RSZ-0074`` (a global route that reaches    and a database is written after each round's route
         one pin of two)
-   9    round 2 repaired to +0.005 ns, then the router  open: the run ended without GDS at the landing
-        crashed (SIGSEGV) in its in-session reroute
+   9    round 2 repaired to +0.005 ns, then the global  one session a round (eco-2)
+        router crashed (SIGSEGV) in its incremental
+        reroute
    ===  ==============================================  ====================================================
 
 Tries 5 to 7 show that a new session's router misreads the wires of a database that an earlier session's
@@ -86,11 +87,10 @@ Rounds
 
 The first round's estimates were 0.56 ns optimistic: its repaired nets were judged on global routes with the
 platform's resistances, and everything was rerouted afresh after it. Round 2, on the kit's extraction of that
-route, met setup and hold on its estimates. Its incremental route reached 0 violations and the router then
-crashed while finishing. Repeats are deterministic at 12 threads: tries 7 to 9 gave the same round-1 figures to
+route, met setup and hold on its estimates. The crash came next, in ``global_route -end_incremental``: the
+log ends on ``FLW-0994`` (105 nets unrouted for the reroute) with no line of the global router after it. Repeats are deterministic at 12 threads: tries 7 to 9 gave the same round-1 figures to
 the picosecond.
 
 What is left is ``6_eco_round1.odb``, routed with no violation, with the figures of "round 2, routed" above.
-It has no antenna round, fill or GDS, and sign-off has not run on it. Next steps: write the repaired database
-ahead of the route, and route it in a session of its own, where the crash can be retried, then the antenna
-round, fill, GDS and the whole sign-off run.
+It has no antenna round, fill or GDS, and sign-off has not run on it. eco-2 goes on from it, one round a
+session.

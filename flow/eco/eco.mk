@@ -3,11 +3,15 @@
 ECO_ODB ?= 6_final.odb
 ECO_SPEF_DIR ?=
 ECO_CLOCK_TARGET ?= 2.95
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 4
 # round to start from, with the database of the round before in place (a restart after a stop)
 ECO_FIRST_ROUND ?= 1
 # slew and capacitance margins of repair_design in percent, a round each
-ECO_MARGINS ?= 0 0 30
+ECO_MARGINS ?= 0 0 30 30
+# setup margin of repair_timing in ns, a round each
+ECO_SETUP_MARGINS ?= 0 0 0 0.15
+# antenna repair rounds, each with a reroute (one left 1 net of 65 in round 3)
+ECO_ANTENNA_ROUNDS ?= 3
 # capacitance scale by corner, as sign-off's maximum and minimum RC corners have it
 ECO_RC_SCALE ?= slow 1.12 fast 0.88
 # threads, fixed so that a rebuild repeats the run

@@ -1,7 +1,7 @@
 # Cell-and-metal ECO on the routed block for its last setup, hold, slew and capacitance misses
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {ECO_FROM ECO_ODB ECO_ROUND} {
+foreach name {ECO_FROM ECO_ODB ECO_ROUND ECO_ANTENNA_ROUNDS} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 989 "$name is not set"
   }
@@ -452,6 +452,12 @@ if {$margin ne ""} {
   set ::env(SLEW_MARGIN) $margin
   set ::env(CAP_MARGIN) $margin
 }
+# Routing every net afresh moves setup by up to 0.1 ns either way, so later rounds repair to a setup margin (ns).
+set margin [lindex [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGINS] ? $::env(ECO_SETUP_MARGINS) : 0}] \
+  [expr {$round - 1}]]
+if {$margin ne ""} {
+  set ::env(SETUP_SLACK_MARGIN) $margin
+}
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -555,7 +561,7 @@ if {$round < $rounds} {
 # Rerouted nets can break the antenna rule again.
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
   set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     repair_antennas
     route_detailed $block $route_args
     incr antenna_rounds
@@ -594,6 +600,10 @@ foreach net [$block getNets] {
   }
 }
 
+write_db [file join $::env(RESULTS_DIR) 6_eco_routed.odb]
+
+# Fill may abut the padded cells, as in the flow's own fill stage, which runs without the padding.
+set_placement_padding -masters [padded_masters] -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
