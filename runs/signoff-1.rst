@@ -14,12 +14,14 @@ after five hours at the landing, so the run has no verdict line.
                  parasitics, corners, clocks, constrained, exceptions, sdc, power, routing, macros, ir,
                  lvs, gatesim, mutants (items under a pending row aside, whose rows are now removed)
    fail          slack, electrical, antenna (figures in ``signoff/pending``)
-   not finished  drc: back, front, wells and extra1, extra2, extra3, extra5 ended with no item; extra0 and
-                 extra4 ran on
+   not finished  drc: back, front, wells and extra0, extra1, extra2, extra3, extra5 ended with no item
+                 (extra0 after 4.5 h); extra4, the latch-up rules LU.c and LU.c1 in one thread, had not
+                 ended after 5.8 h, when the session stopped
    ============  =========================================================================================
 
 .. code-block:: text
 
+   drc/extra0.log  Number of DRC errors for maximum rule set: 0 ... completed in 16220.87 seconds
    ir/VDD.log  Worstcase IR drop: 2.01e-03 V   Percentage drop  : 0.17 %
    ir/VSS.log  Worstcase IR drop: 2.32e-03 V   Percentage drop  : 0.19 %
    lvs         note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
