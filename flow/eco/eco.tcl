@@ -571,9 +571,6 @@ check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
 if {![design_is_routed]} {
   utl::error FLW 996 "the ECO left nets unrouted"
 }
-read_kit_extraction [file join $::env(RESULTS_DIR) 6_eco_final.spef]
-report_corner_slack "after the ECO"
-
 # cells that this session changed
 set instances_after [instance_keys $block]
 set changes [open [file join $::env(REPORTS_DIR) 6_eco_cells_round$round.txt] w]
@@ -611,3 +608,7 @@ global_connect
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 file copy -force [file join $::env(ECO_FROM) [file rootname $::env(ECO_ODB)].sdc] \
   [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+
+# Extraction drops the wires' patches (minimum-area fixes), so it comes after the last write.
+read_kit_extraction [file join $::env(RESULTS_DIR) 6_eco_final.spef]
+report_corner_slack "after the ECO"
