@@ -134,5 +134,23 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
      - n/a
      - 0
      - round-1 database, kit extraction; 18 clock pads removed, 25 fanout splits
+   * - eco-2
+     - RTL frozen
+     - ECO rounds 2 to 4, fill, GDS
+     - +0.050
+     - 0.000
+     - +0.038
+     - n/a
+     - 0
+     - kit extraction; 1 slew, 1 capacitance and 1 antenna net left
+   * - signoff-2
+     - RTL frozen
+     - whole sign-off run on eco-2
+     - +0.050
+     - 0.000
+     - +0.038
+     - n/a
+     - 16,450 min. areas
+     - FAIL: routing (patches dropped), antenna 1, electrical 3 pins, DRC 5 spacings; IR 0.14% VDD, 0.16% VSS
 
-Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors), ``mutants-2.rst`` (survivors answered, coverage), ``grt-1.rst`` (stock tree, memory-row overflow), ``cts-2.rst`` (the trunk), ``route-1.rst`` (routing of the trunk tree), ``signoff-1.rst`` (whole sign-off run on route-1), ``eco-1.rst`` (the ECO stage).
+Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors), ``mutants-2.rst`` (survivors answered, coverage), ``grt-1.rst`` (stock tree, memory-row overflow), ``cts-2.rst`` (the trunk), ``route-1.rst`` (routing of the trunk tree), ``signoff-1.rst`` (whole sign-off run on route-1), ``eco-1.rst`` (the ECO stage), ``eco-2.rst`` (ECO rounds a session each), ``signoff-2.rst`` (whole sign-off run on the ECO's database, own checks).
