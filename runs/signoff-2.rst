@@ -41,7 +41,8 @@ Failing and open items
    routing     16,450 Metal2, 1,973 Metal3 and 718 Metal4 minimum areas; 8 Metal2 and 2 Metal3 spacings.
                The check's note: "no wire has a patch: extract_parasitics drops them, so write the database
                and the DEF before it". The ECO ran its final extraction ahead of ``write_db``; commit
-               98d14f8 moves it after.
+               98d14f8 moves it after. Each spacing miss lies between two shapes of one net, as a dropped patch
+               would leave; not yet shown on the corrected round.
    drc         4 of M2.b and 1 of M3.b, at the places of the router's spacing misses; the other rules of the
                main deck have no marker
    antenna     ``u_estimator/meta_q[1019]`` on Metal2, ratio 377 against 200
