@@ -1,5 +1,5 @@
 cts-2: wider middle channel, then the stock tree against the project's trunk
-===========================================================================
+============================================================================
 
 place-5 is place-4's RTL with the 100-um middle channel from grt-1, built from a clean folder by
 ``make cts FLOW_BUILD=build/flow2 NUM_CORES=8`` (31 min to the stock tree). Placed slow-corner slack moved from

@@ -21,8 +21,8 @@ what changed, and routing again, until timing is clean or two rounds have run. N
    4    repair ended at -0.545 ns on                    pads above an SRAM with late read data go first
         ``u_perfusion/pixel_data[59]``, an SRAM read
         path with 6.89 ns of clock-to-output
-   5    ``DRT-1010 Unsupported non-orthogonal wire`` on  nets named in the error lose their wires and the
-        53 nets at off-grid SRAM and port pins          route runs again
+   5    ``DRT-1010 Unsupported non-orthogonal wire``    nets named in the error lose their wires and the
+        on 53 nets at off-grid SRAM and port pins       route runs again
    6    ``DRT-1010`` on 51 and then 53 other nets at    every net at an SRAM or port pin (3,418) loses its
         each try                                        wires ahead of the route
    7    the route of the other nets started at 842,969  every signal net is routed afresh on the global
@@ -87,9 +87,9 @@ Rounds
 
 The first round's estimates were 0.56 ns optimistic: its repaired nets were judged on global routes with the
 platform's resistances, and everything was rerouted afresh after it. Round 2, on the kit's extraction of that
-route, met setup and hold on its estimates. The crash came next, in ``global_route -end_incremental``: the
-log ends on ``FLW-0994`` (105 nets unrouted for the reroute) with no line of the global router after it. Repeats are deterministic at 12 threads: tries 7 to 9 gave the same round-1 figures to
-the picosecond.
+route, met setup and hold on its estimates. The crash came next, in ``global_route -end_incremental``: the log
+ends on ``FLW-0994`` (105 nets unrouted for the reroute) with no line of the global router after it. Repeats
+are deterministic at 12 threads: tries 7 to 9 gave the same round-1 figures to the picosecond.
 
 What is left is ``6_eco_round1.odb``, routed with no violation, with the figures of "round 2, routed" above.
 It has no antenna round, fill or GDS, and sign-off has not run on it. eco-2 goes on from it, one round a

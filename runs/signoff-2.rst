@@ -28,7 +28,8 @@ Timing
    shift   fast        +6.849         +0.039
    ======  ==========  =============  ============
 
-The ECO's own extraction read +0.050 ns setup and +0.038 ns fast hold (eco-2), within 1 ps of sign-off. Worst setup path: ``g_lane[0].u_lane/sweep_data[60]`` to ``g_lane[0].u_lane/power_sum[27]``.
+The ECO's own extraction read +0.050 ns setup and +0.038 ns fast hold (eco-2), within 1 ps of sign-off. Worst
+setup path: ``g_lane[0].u_lane/sweep_data[60]`` to ``g_lane[0].u_lane/power_sum[27]``.
 
 Failing and open items
 ----------------------
@@ -61,26 +62,25 @@ Own checks
 
 .. table::
 
-   ===============  ==========================================================================  ======
-   Script           Result                                                                      Target
-   ===============  ==========================================================================  ======
-   scan shift       9 chains, 1,051 flops each on ``clk`` and 133 on ``apb_clk``, every bit      pass
-                    back
-   reset xcheck     no unknown on ``res_valid``, ``apb_pready``, ``apb_pslverr`` after reset,   pass
+   ===============  ==============================================================================  ======
+   Script           Result                                                                          Target
+   ===============  ==============================================================================  ======
+   scan shift       9 chains, 1,051 flops each on ``clk`` and 133 on ``apb_clk``, every bit back    pass
+   reset xcheck     no unknown on ``res_valid``, ``apb_pready``, ``apb_pslverr`` after reset,       pass
                     synthesized and final netlists
-   utilization      0.503 at the floorplan, 0.550 now (+4.7 points)                             pass
-   clock skew       slow: insertion 2.914 ns, skew 0.408 ns, SRAM pins -0.109 to +0.048 ns;     pass
+   utilization      0.503 at the floorplan, 0.550 now (+4.7 points)                                 pass
+   clock skew       slow: insertion 2.914 ns, skew 0.408 ns, SRAM pins -0.109 to +0.048 ns;         pass
                     fast: 1.421 ns, 0.213 ns, -0.057 to +0.071 ns
-   current density  Metal1 at 1.89 (VDD) and 1.86 (VSS) times the LEF's limit, next to the      fail
+   current density  Metal1 at 1.89 (VDD) and 1.86 (VSS) times the LEF's limit, next to the          fail
                     rail stack at (1388, 1444) um
-   compliance       rule a 123 trunk runs below Metal4 beyond 5 um of a pin, up to 95.5 um;    fail
+   compliance       rule a 123 trunk runs below Metal4 beyond 5 um of a pin, up to 95.5 um;         fail
                     rule b 14 antenna diodes abutting flops; rule c 0
-   ===============  ==========================================================================  ======
+   ===============  ==============================================================================  ======
 
 Each bad input failed as it must (``own-checks-bad``).
 
-Rule a: the global router's guides of such a net lie on Metal4 and Metal5 alone between its pins'
-g-cells (``g_lane[3].u_lane/clock_branch_..._034969``: 13 guides, lower layers only at its two pins), and
-the detailed router leaves them for Metal3; OpenROAD's detailed router has no layer range for a net. Rule b:
-the eight listed are diodes that the ECO's last antenna rounds placed (``ANTENNA_341`` to ``ANTENNA_476``)
-without legalizing them with the padding; round 1's diodes are, and eco-1's round-1 database had no exception.
+Rule a: the global router's guides of such a net lie on Metal4 and Metal5 alone between its pins' g-cells
+(``g_lane[3].u_lane/clock_branch_..._034969``: 13 guides, lower layers only at its two pins), and the detailed
+router leaves them for Metal3; ``detailed_route`` takes a layer range only for all nets. Rule b: the eight
+listed are diodes that the ECO's last antenna rounds placed (``ANTENNA_341`` to ``ANTENNA_476``) without
+legalizing them with the padding; round 1's diodes are, and eco-1's round-1 database had no exception.
