@@ -83,3 +83,8 @@ and 1 diodes):
 The antenna net left is ``u_estimator/meta_q[1019]``: Metal2 at a cumulative ratio of 377 against 200 at
 ``u_estimator/meta_q[958]$_DFF_PN0_/D``; the second and third repairs each ended with one net over. The stage wrote
 ``6_1_fill.odb``, and ``make do-6_report do-gds`` gave the GDS at 18:00, 3 h 25 min after round 2 started.
+
+signoff-2 then found no patch on any wire: the stage had run its final extraction ahead of ``write_db``. With
+the extraction moved after it (98d14f8), round 4 ran again from the same ``6_eco_round3.odb``. It repeated
+every figure above to the picosecond, and its routed database has patches on 69,043 of 102,883 wired nets
+(``odb.dbWireDecoder``, RECT records). Sign-off has not run on it yet.
