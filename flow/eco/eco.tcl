@@ -433,6 +433,16 @@ if {$round == 1 && [env_var_exists_and_non_empty ECO_CLOCK_TARGET]} {
   }
   utl::info FLW 983 "[trim_clock_pads $block $::env(ECO_CLOCK_TARGET) 0.6 60] clock pads removed"
 }
+# A removed pad hands its loads to the driver above it, which can then exceed the limit (signoff-2: a leaf at 9).
+if {$round == 1} {
+  utl::info FLW 979 "[split_clock_fanout $block 8] clock buffers added beside drivers over the limit after pad removal"
+}
+# Estimates with the technology LEF's cut resistances, which the platform sets at a tenth of them (eco-1).
+dict for {layer ohms} [kit_cut_resistances] {
+  if {[string match *Via* $layer]} {
+    set_layer_rc -via $layer -resistance [expr {$ohms * 1e-3}]
+  }
+}
 # After the first round's route afresh, the global routes of some nets no longer reach all their pins
 # (RSZ-0074 in repair), so later rounds estimate the nets that repair changes from placement.
 if {$round == 1} {
@@ -567,6 +577,66 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
     incr antenna_rounds
   }
 }
+
+# Antenna repair puts its diodes against their gates without the padding (signoff-2: 14 against flops). Each
+# diode beside a padded cell is legalized with a site of padding of its own, all else locked, and its net is
+# routed again on the guides that it has.
+proc legalize_diodes {block route_args} {
+  set padded [padded_masters]
+  set edges [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $padded} {
+      set box [$inst getBBox]
+      dict set edges [list [$box yMin] [$box xMin]] 1
+      dict set edges [list [$box yMin] [$box xMax]] 1
+    }
+  }
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      set box [$inst getBBox]
+      if {[dict exists $edges [list [$box yMin] [$box xMax]]] || [dict exists $edges [list [$box yMin] [$box xMin]]]} {
+        lappend diodes $inst
+      }
+    }
+  }
+  if {![llength $diodes]} {
+    return 0
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set before [dict create]
+  foreach inst $diodes {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  set_placement_padding -masters sg13g2_antennanp -left 1 -right 1
+  detailed_placement
+  set_placement_padding -masters sg13g2_antennanp -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  foreach inst $diodes {
+    if {[$inst getLocation] ne [dict get $before [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr moved
+    }
+  }
+  if {$moved} {
+    route_detailed $block $route_args
+  }
+  utl::info FLW 978 "[llength $diodes] antenna diodes beside padded cells, $moved moved and their nets routed again"
+  return $moved
+}
+legalize_diodes $block $route_args
 check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
 if {![design_is_routed]} {
   utl::error FLW 996 "the ECO left nets unrouted"
