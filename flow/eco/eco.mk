@@ -3,7 +3,7 @@
 ECO_ODB ?= 6_final.odb
 ECO_SPEF_DIR ?=
 ECO_CLOCK_TARGET ?= 2.95
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 # round to start from, with the database of the round before in place (a restart after a stop)
 ECO_FIRST_ROUND ?= 1
 # slew and capacitance margins of repair_design in percent, a round each: 30 left an SRAM address slew and an

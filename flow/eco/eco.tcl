@@ -437,6 +437,82 @@ if {$round == 1 && [env_var_exists_and_non_empty ECO_CLOCK_TARGET]} {
 if {$round == 1} {
   utl::info FLW 979 "[split_clock_fanout $block 8] clock buffers added beside drivers over the limit after pad removal"
 }
+# Setup repair can string dozens of rebuffer cells in series on one net and then fail on it (eco-3: 46 in a row
+# in a lane's adder, -0.566 ns once routed). Chains of four or more are bypassed and their cells removed, as pads
+# are: in the database, ahead of the first estimate, and their emptied nets at the end; remove_buffers stops
+# here on GRT-0703 under the incremental global route.
+proc rebuffer_chains {block min_length} {
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match "*rebuffer*" [$inst getName]] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
+      && [string match "*rebuffer*" [[lindex $loads 0] getName]]
+      && [string match "sg13g2_buf_*" [[[lindex $loads 0] getMaster] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set has_previous [[lindex $loads 0] getName] 1
+    }
+  }
+  set chains {}
+  dict for {head -} $next {
+    if {[dict exists $has_previous $head]} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]] && [llength $chain] < 10000} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+proc bypass_rebuffer_chains {block} {
+  set removed 0
+  foreach chain [rebuffer_chains $block 4] {
+    set insts [lmap name $chain {$block findInst $name}]
+    set input [[[lindex $insts 0] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      continue
+    }
+    # every other pin on the chain's nets, the loads at its end and any diodes, goes to the chain's input
+    foreach inst $insts {
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ni $insts} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+    }
+    foreach inst $insts {
+      odb::dbInst_destroy $inst
+    }
+    utl::info FLW 977 "rebuffer chain of [llength $chain] from [lindex $chain 0] bypassed"
+    incr removed [llength $chain]
+  }
+  return $removed
+}
+if {$round > 1} {
+  utl::info FLW 975 "[bypass_rebuffer_chains $block] rebuffer cells in chains removed"
+}
 # Estimates with the technology LEF's cut resistances, which the platform sets at a tenth of them (eco-1).
 dict for {layer ohms} [kit_cut_resistances] {
   if {[string match *Via* $layer]} {
@@ -454,6 +530,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner [dict get $spef_files $corner]
 }
 report_corner_slack "round $round, before repair"
+
 
 # Repair sizes routed nets by their Steiner trees, which understate detoured routes: at no margin, 58 slew and
 # capacitance misses on the extracted parasitics survived round 2. Margins in percent, a round each.
