@@ -41,11 +41,13 @@ cts: place
 	$(ORFS) cts
 	$(STAMP) record cts $(FLOW_BUILD)
 
+# the global route is a run of its own script, which make cannot date, so a kept stage skips it
 route: cts
 	$(STAMP) prepare route $(FLOW_BUILD)
-	$(ORFS) RUN_SCRIPT=$(ROOT)/flow/route/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
-	test -f $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $(RESULTS)/5_route.odb || { \
+		$(ORFS) RUN_SCRIPT=$(ROOT)/flow/route/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run && \
+		test -f $(RESULTS)/5_1_grt.odb && \
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; }
 	$(STAMP) record route $(FLOW_BUILD)
 
 final: route
