@@ -78,19 +78,19 @@ The plan was reviewed before design work against the requirements, and a second 
      - SRAM pins 0.5 ns early and unbalanced western sinks break the skew limit.
      - Skew over every sink within 0.6 ns, SRAMs at most 0.3 ns early, a delayed western branch.
      - ``scripts/clock_skew.tcl`` at both corners
-     - insertion 2.914 ns and skew 0.408 ns slow, 1.421 ns and 0.213 ns fast, SRAM pins -0.109 to +0.071 ns from the register mean, pass (signoff-2, routed, kit extraction at sign-off's RC corners; typical corner not measured)
+     - insertion 2.951 ns and skew 0.421 ns slow, 1.441 ns and 0.236 ns fast, SRAM pins -0.124 to +0.077 ns from the register mean, pass (signoff-3, routed, kit extraction at sign-off's RC corners; typical corner not measured)
    * - R12
      - medium
      - A 1.06-um Metal5 strap breaks the reserved-track spacing, and the platform's Metal5 track pitch is 0.48 um.
      - Straps of 1.00 um at most, the block's own 0.42-um Metal5 grid.
      - compliance report, ``routing`` check
-     - no shape on a reserved Metal5 track (rule c, signoff-2); the router ends each ECO round with 0 violations, while sign-off's routing check fails on minimum areas that the ECO's extraction dropped, not on the straps (signoff-2)
+     - no shape on a reserved Metal5 track (rule c, signoff-3); sign-off's routing check and the main DRC deck pass (signoff-3)
    * - R13
      - medium
      - A stage after the memory read makes the read-to-write distance even.
      - The spare cycle goes only ahead of the read.
      - lane assertions in every bench run, placed timing
-     - assertions hold (mutants-2); sign-off setup +0.050 ns over the whole block after the ECO (signoff-2)
+     - assertions hold (mutants-2); sign-off setup +0.120 ns over the whole block after the ECO (signoff-3)
    * - R14
      - medium
      - Eight Booth units per lane could push the block to 44,000 cells.

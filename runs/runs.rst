@@ -152,5 +152,32 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
      - n/a
      - 16,450 min. areas
      - FAIL: routing (patches dropped), antenna 1, electrical 3 pins, DRC 5 spacings; IR 0.14% VDD, 0.16% VSS
+   * - eco-3
+     - RTL frozen
+     - rebuild on a new machine, ECO rounds 1 to 3, fill, GDS
+     - +0.120
+     - 0.000
+     - +0.043
+     - 153 (base)
+     - 0
+     - kit extraction; 0 slew, 0 capacitance, 0 antenna nets; 70 rebuffer cells in chains removed
+   * - grid-1
+     - RTL frozen
+     - trial grid, straps at 25.2 um, flow's final database
+     - -3.31 (flow)
+     - n/a
+     - n/a
+     - 730
+     - 0
+     - Metal1 current 1.19 times the limit, against 1.90 at 75.6 um
+   * - signoff-3
+     - RTL frozen
+     - whole sign-off run on eco-3, twice
+     - +0.120
+     - 0.000
+     - +0.043
+     - n/a
+     - 0
+     - SIGNOFF PASS once the four rows that no longer cover a failure were removed; IR 0.14% VDD, 0.16% VSS
 
-Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors), ``mutants-2.rst`` (survivors answered, coverage), ``grt-1.rst`` (stock tree, memory-row overflow), ``cts-2.rst`` (the trunk), ``route-1.rst`` (routing of the trunk tree), ``signoff-1.rst`` (whole sign-off run on route-1), ``eco-1.rst`` (the ECO stage), ``eco-2.rst`` (ECO rounds a session each), ``signoff-2.rst`` (whole sign-off run on the ECO's database, own checks).
+Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors), ``mutants-2.rst`` (survivors answered, coverage), ``grt-1.rst`` (stock tree, memory-row overflow), ``cts-2.rst`` (the trunk), ``route-1.rst`` (routing of the trunk tree), ``signoff-1.rst`` (whole sign-off run on route-1), ``eco-1.rst`` (the ECO stage), ``eco-2.rst`` (ECO rounds a session each), ``signoff-2.rst`` (whole sign-off run on the ECO's database, own checks), ``eco-3.rst`` (rebuild and three ECO rounds), ``grid-1.rst`` (denser straps for the rail current), ``signoff-3.rst`` (whole sign-off run on eco-3, own checks).
