@@ -157,7 +157,7 @@ utilization-bad:
 
 clock-skew:
 	mkdir -p $(OWN)
-	ODB=$(FINAL_DB) SPEF=$(FINAL_SPEF_CORNER) REPORT=$(OWN)/clock_skew.txt $(OPENROAD_PY) scripts/clock_skew.tcl
+	ODB=$(FINAL_DB) SPEF=$(FINAL_SPEF_CORNER) SPEF_TYP=$(FINAL_SPEF) REPORT=$(OWN)/clock_skew.txt $(OPENROAD_PY) scripts/clock_skew.tcl
 
 clock-skew-bad:
 	ODB=$(FINAL_DB) SCRATCH=$(OWN)/clock_skew_bad $(OPENROAD_PY) tests/cases/physreports_bad/clock_skew.tcl

@@ -77,8 +77,8 @@ The plan was reviewed before design work against the requirements, and a second 
      - medium
      - SRAM pins 0.5 ns early and unbalanced western sinks break the skew limit.
      - Skew over every sink within 0.6 ns, SRAMs at most 0.3 ns early, a delayed western branch.
-     - ``scripts/clock_skew.tcl`` at both corners
-     - insertion 2.951 ns and skew 0.421 ns slow, 1.441 ns and 0.236 ns fast, SRAM pins -0.124 to +0.077 ns from the register mean, pass (signoff-3, routed, kit extraction at sign-off's RC corners; typical corner not measured)
+     - ``scripts/clock_skew.tcl`` at the three corners
+     - insertion 2.951 ns and skew 0.421 ns slow, 1.990 ns and 0.291 ns typical, 1.441 ns and 0.236 ns fast, SRAM pins -0.124 to +0.077 ns from the register mean, pass (signoff-3, routed, kit extraction at sign-off's RC corners, nominal at the typical one)
    * - R12
      - medium
      - A 1.06-um Metal5 strap breaks the reserved-track spacing, and the platform's Metal5 track pitch is 0.48 um.

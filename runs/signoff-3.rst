@@ -76,7 +76,8 @@ Own checks
                     synthesized and final netlists
    utilization      0.503 at the floorplan, 0.553 now (+4.9 points)                                 pass
    clock skew       slow: insertion 2.951 ns, skew 0.421 ns, SRAM pins -0.124 to +0.062 ns;         pass
-                    fast: 1.441 ns, 0.236 ns, -0.066 to +0.077 ns
+                    typical: 1.990 ns, 0.291 ns, -0.090 to +0.076 ns (nominal RC, added after
+                    the first run); fast: 1.441 ns, 0.236 ns, -0.066 to +0.077 ns
    current density  Metal1 at 1.90 (VDD) and 1.87 (VSS) times the LEF's limit, next to the          fail
                     rail stack at (1388, 1444) um
    compliance       rule a 115 trunk runs below Metal4 beyond 5 um of a pin; rule b 0 among 10,160  fail

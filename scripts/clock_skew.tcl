@@ -8,13 +8,13 @@ if {![info exists ::env(CORNER)]} {
   set report [open $::env(REPORT) w]
   close $report
   set failed {}
-  foreach corner {slow fast} {
+  foreach corner {slow typ fast} {
     set ::env(CORNER) $corner
     if {[catch {exec openroad -exit -no_init -no_splash -threads 4 [info script] >@ stdout 2>@ stderr}]} {
       lappend failed $corner
     }
   }
-  set verdict [expr {[llength $failed] ? "FAIL: clock skew (corners [join $failed {, }])" : "PASS: clock skew, both corners"}]
+  set verdict [expr {[llength $failed] ? "FAIL: clock skew (corners [join $failed {, }])" : "PASS: clock skew, all three corners"}]
   set report [open $::env(REPORT) a]
   puts $report $verdict
   close $report
@@ -25,6 +25,7 @@ if {![info exists ::env(CORNER)]} {
 set corner $::env(CORNER)
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 if {![dict exists $libraries $corner]} {
@@ -58,8 +59,12 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $sdc
   source $platform/setRC.tcl
-  # SPEF may name a file for each corner by {corner}
-  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  # SPEF may name a file for each corner by {corner}; SPEF_TYP names the typical corner's, at nominal RC
+  if {$corner eq "typ" && [info exists ::env(SPEF_TYP)] && $::env(SPEF_TYP) ne ""} {
+    set spef $::env(SPEF_TYP)
+    read_spef $spef
+    set parasitics "read from $spef"
+  } elseif {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set spef [string map [list "{corner}" $corner] $::env(SPEF)]
     read_spef $spef
     set parasitics "read from $spef"
