@@ -28,7 +28,12 @@ grid, against 25,525 to 0 on the committed one.
 
 The ratio fell by 1.6, not by the 3 of the pitch. At both pitches the worst Metal1 segment lies at y = 1444
 um, beside a stack: 0.835 mA at (1388.3, 1444.0) with straps at 75.6 um, and 0.523 mA at (1457.8, 1444.0) at
-25.2 um, where the worst Via1 stack carries 0.31 mA. The logic around it is small gates (xor2, nand2), with no
-clock driver. Why one rail segment there carries more than any stack's vias was not found. Before any ECO the
-denser grid read -3.31 ns against -1.90 in the flow's final report, so it costs slack that an ECO would have to
-win back; no ECO ran on it.
+25.2 um, where the worst Via1 stack carries 0.31 mA. Why one rail segment carries more than any stack's vias
+was not found. The logic around it is small gates of ``u_estimator/u_cordic`` (xor2, nand2), with no clock
+driver; at the timer's default activity the 115 cells within 40 um of the stack, on the two rows of that rail,
+draw 0.69 mW (``report_power -instances`` on eco-3, slow corner), up to 0.11 mW a cell. The script takes that
+default activity, 291 mW in all, where sign-off's power check, on the sustained workload's activity, reads
+129.75 mW.
+
+Before any ECO the denser grid read -3.31 ns against -1.90 in the flow's final report, so it costs slack that
+an ECO would have to win back; no ECO ran on it.
