@@ -2,7 +2,10 @@
 # kit's extraction, the latest clock arrival at the slow corner that pad removal aims at (ns), and rounds
 ECO_ODB ?= 6_final.odb
 ECO_SPEF_DIR ?=
-ECO_CLOCK_TARGET ?= 2.95
+# (closing-1: the latest tap, the estimator's sixth, at 2.847 ns under a pad of the trunk's prediction)
+ECO_CLOCK_TARGET ?= 2.75
+# clock skew that the pads ahead of early taps aim at, ns, under the 0.6 ns limit (closing-1: 0.655)
+ECO_SKEW_GOAL ?= 0.5
 # Two rounds: the flow now repairs on the global routes at sign-off's RC, so the routed database starts near
 # sign-off's slack, where eco-3 started 2.9 ns short and took three
 ECO_ROUNDS ?= 2
@@ -14,6 +17,8 @@ ECO_MARGINS ?= 50 50
 # setup margin of repair_timing in ns, a round each: 0.15 in the last of four rounds left +0.050 ns at sign-off;
 # with two rounds the last starts further off and moves more nets
 ECO_SETUP_MARGINS ?= 0.2 0.2
+# hold margin of repair_timing in ns, over the flow's 0.05 ns
+ECO_HOLD_MARGIN ?= 0.1
 # antenna repair rounds, each with a reroute (one left 1 net of 65 in round 3)
 ECO_ANTENNA_ROUNDS ?= 3
 # capacitance scale by corner, as sign-off's maximum and minimum RC corners have it

@@ -300,6 +300,97 @@ proc pad_earliest {pad below late_derate} {
   return $earliest
 }
 
+# Pads ahead of the taps whose sinks come out early on the routed block. The trunk balances its taps on
+# predicted arrivals; routed, the estimator's last taps ran 0.5 to 0.65 ns behind the western and lane taps
+# (closing-1: 0.655 ns at the slow corner, each tap's own spread under 0.07 ns). A tap gets a pad at a time
+# while its earliest sink is more than the goal ahead of the latest and its latest stays one pad short of it.
+proc clock_tap_of {iterm} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    # the trunk's tap buffers, not the tree builder's buffers below them, whose names hold their tap's net
+    set name [$driver getName]
+    if {[regexp {(^|[^\\]/)clock_tap_[^/]*$} $name] && ![string match "*_net_*" $name]} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return NULL
+    }
+  }
+  return NULL
+}
+proc pad_early_taps {block goal passes} {
+  set late_derate 1.05
+  set pad_delay 0.1
+  set sinks [all_registers -clock clk -clock_pins]
+  set taps [dict create]
+  foreach pin $sinks {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set tap [clock_tap_of [$inst findITerm [get_property $pin lib_pin_name]]]
+    if {$tap ne "NULL"} {
+      dict lappend taps [$tap getName] $pin
+    }
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set latest -1e9
+    foreach pin $sinks {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise] / $late_derate)}]
+    }
+    set padded {}
+    dict for {name pins} $taps {
+      set early 1e9
+      set late -1e9
+      foreach pin $pins {
+        set arrival [expr {[get_property $pin arrival_max_rise] / $late_derate}]
+        set early [expr {min($early, $arrival)}]
+        set late [expr {max($late, $arrival)}]
+      }
+      if {$early < $latest - $goal && $late + $pad_delay <= $latest} {
+        lappend padded [list $name $early]
+      }
+    }
+    foreach entry $padded {
+      lassign $entry name early
+      set tap [$block findInst $name]
+      set input [$tap findITerm A]
+      set net [$input getNet]
+      set pad [odb::dbInst_create $block $master "clock_pad_eco_$::round\_$::clock_pads_added"]
+      set pad_net [odb::dbNet_create $block "clock_pad_eco_net_$::round\_$::clock_pads_added"]
+      $pad_net setSigType CLOCK
+      $pad setSourceType NETLIST
+      $input disconnect
+      [$pad findITerm A] connect $net
+      [$pad findITerm X] connect $pad_net
+      $input connect $pad_net
+      $pad setLocation {*}[$tap getLocation]
+      $pad setPlacementStatus PLACED
+      incr ::clock_pads_added
+      utl::info FLW 972 [format "clock pad %s ahead of %s, earliest sink %.3f ns, latest %.3f ns" \
+        [$pad getName] $name $early $latest]
+    }
+    if {![llength $padded]} {
+      break
+    }
+    incr added [llength $padded]
+  }
+  return $added
+}
+set ::clock_pads_added 0
+
 proc remove_clock_pad {block name} {
   set inst [$block findInst $name]
   set input [[$inst findITerm A] getNet]
@@ -373,6 +464,10 @@ if {![grt::have_routes]} {
 set instances_first [instance_keys $block]
 set round $::env(ECO_ROUND)
 set rounds [expr {[env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2}]
+# The last reroute moves hold slack by about 0.05 ns (closing-1: +0.052 ns after repair, +0.002 ns routed).
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+}
 set hold_margin [expr {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
 set attempts 0
 set ::clock_splits 0
@@ -410,6 +505,14 @@ if {$round == 1 && [env_var_exists_and_non_empty ECO_CLOCK_TARGET]} {
     read_spef -corner $corner [dict get $spef_files $corner]
   }
   utl::info FLW 983 "[trim_clock_pads $block $::env(ECO_CLOCK_TARGET) 0.6 60] clock pads removed"
+}
+if {[env_var_exists_and_non_empty ECO_SKEW_GOAL]} {
+  if {$round == 1 && ![env_var_exists_and_non_empty ECO_CLOCK_TARGET]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner [dict get $spef_files $corner]
+    }
+  }
+  utl::info FLW 973 "[pad_early_taps $block $::env(ECO_SKEW_GOAL) 4] clock pads added ahead of early taps"
 }
 # A removed pad hands its loads to the driver above it, which can then exceed the limit (signoff-2: a leaf at 9).
 if {$round == 1} {
@@ -697,6 +800,79 @@ proc legalize_diodes {block route_args} {
   return $moved
 }
 legalize_diodes $block $route_args
+
+# A diode that the repair puts beside its gate's cell can join the net through Metal3, away from the run that
+# breaks the rule (closing-1: a clock leaf's 276 um Metal2 run onto a flop's CLK pin 11 um from four diodes,
+# each round). Each gate on a net still over the ratio gets a diode of its own in the next row, under its pin,
+# since a reroute can move the run to another gate of the net.
+proc violating_nets {report} {
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+    } elseif {[string match "*VIOLATED*" $line] && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  close $channel
+  return $nets
+}
+proc diodes_at_pins {block route_args round} {
+  set report [file join $::env(REPORTS_DIR) 6_eco_antennas_pins$round.log]
+  check_antennas -report_file $report
+  set names [violating_nets $report]
+  if {![llength $names]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  global_route -start_incremental
+  set diodes {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 970 "antenna report names net $name, not in the block"
+    }
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isInputSignal] || [$gate getMaster] eq $master || [[$gate getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set diode [odb::dbInst_create $block $master "ANTENNA_pin_${round}_[llength $diodes]"]
+      [$diode findITerm A] connect $net
+      lassign [$gate getLocation] gate_x gate_y
+      $diode setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \
+        [expr {$gate_y + $row_height}]
+      $diode setPlacementStatus PLACED
+      lappend diodes $diode
+      utl::info FLW 971 "antenna diode [$diode getName] under [$gate getName]/[[$iterm getMTerm] getName] on $name"
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sg13g2_antennanp -left 1 -right 1
+  detailed_placement
+  set_placement_padding -masters sg13g2_antennanp -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  route_detailed $block $route_args
+  return [llength $names]
+}
+for {set pin_round 1} {$pin_round <= 3 && [diodes_at_pins $block $route_args $pin_round]} {incr pin_round} {}
 check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
 if {![design_is_routed]} {
   utl::error FLW 996 "the ECO left nets unrouted"
