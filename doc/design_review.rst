@@ -184,15 +184,15 @@ The plan was reviewed before design work against the requirements, and a second 
    * - T8
      - low
      - The free track counts across a strap pair are off by up to 3 tracks for the pattern's period.
-     - Open, text only.
-     - review of ``doc/plan.rst``
-     - open
+     - The Metal5 table counts each band's tracks one by one on eco-3's placed grid. The north lane band has 830 tracks, 623 free and 347 across a pair (829, 622 and 346 before), so its aim is 345 routes. The other bands' counts held.
+     - track count on eco-3's floorplan database
+     - closed, text corrected
    * - T9
      - low
      - The fence edges and some band sizes in the text do not match their derivations.
-     - Open, text only.
-     - review of ``doc/plan.rst``
-     - open
+     - The fence table gives each sum before rounding (990.40, 482.50, 1231.44, 803.05), and the text says that three edges are rounded inward and the width outward. The middle bands hold 455,147 um2 and each column about 990 um of bands. The section names eco-3's floorplan as the source of its edges.
+     - arithmetic against eco-3's macro placement
+     - closed, text corrected
    * - T10
      - low
      - A line shorter than five depths would read a depth before its write lands.

@@ -124,31 +124,31 @@ The SRAMs are 784 um wide with every pin on one long edge, on Metal2. They stay 
    outer (east)     lane 2    pixel memory 1, facing the perfusion band            lane 3
    ===============  ========  ===================================================  ========
 
-Each lane's two memories face each other across the lane's logic band. The lower one is in MX with its pins up and the upper one in R0 with its pins down, and the sums memory is the one nearer the middle band. One pixel memory in each column gives both columns 667 um of macros and about 810 um of bands. The lane bands are sized from their own synthesized cells, padding and pin-edge keep-outs included, at no more than about 65% density; the middle bands and the estimator are sized below. Channels between macros are at least 40 um. The channel between the two columns is 100 um, because every lane's sweep words cross a memory row there on their way to the middle band. At 40 um the first global route sent about 50 nets too many over each memory row (``runs/grt-1.rst``). Macros block Metal1 to Metal4, so lane-to-estimator traffic runs in the vertical channels beside each column and east-west traffic crosses the macros on Metal5 only.
+Each lane's two memories face each other across the lane's logic band. The lower one is in MX with its pins up and the upper one in R0 with its pins down, and the sums memory is the one nearer the middle band. One pixel memory in each column gives both columns 667 um of macros and about 990 um of bands. The lane bands are sized from their own synthesized cells, padding and pin-edge keep-outs included, at no more than about 65% density; the middle bands and the estimator are sized below. Channels between macros are at least 40 um. The channel between the two columns is 100 um, because every lane's sweep words cross a memory row there on their way to the middle band. At 40 um the first global route sent about 50 nets too many over each memory row (``runs/grt-1.rst``). Macros block Metal1 to Metal4, so lane-to-estimator traffic runs in the vertical channels beside each column and east-west traffic crosses the macros on Metal5 only.
 
 Bands and the estimator fence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cell areas are the scan-replaced cells, each padded master one site wider on both sides, as ``flow/floorplan/macros.tcl`` reports them at the floorplan. A band's free area lies between the macros' keep-outs: 10 um at a pin edge, half a channel elsewhere.
+Cell areas are the scan-replaced cells, each padded master one site wider on both sides, as ``flow/floorplan/macros.tcl`` reports them at the floorplan. A band's free area lies between the macros' keep-outs: 10 um at a pin edge, half a channel elsewhere. The edges below are those of eco-3's floorplan, on which route-1 and floorplan-2 ran. In closing-1's clean build lane 0's cells came to 168,062 um2 against 165,192, so the flow placed the south sums and pixel rows 7.56 um higher and the north sums row 3.78 um lower.
 
-The middle bands run from the pixel memories' pin keep-out (826.38 + 10 = 836.38) to the north sums memories' keep-out (1122.66 - 20 = 1102.66), 266.28 um, and from the inner column's west edge to the core's east edge (1010.40 to 2719.68), channels included: 455,148 um2. The perfusion unit, the result port and the APB registers (267,355 um2) fill them to 0.59. The estimator (358,801 um2) does not fit beside them: both together would fill the middle bands to 1.38, and the estimator alone in the inner middle band filled it to 1.64 (``runs/route-1.rst``). The only free area of its size is the western strip, 960 um wide, which otherwise holds only the stream input (17,785 um2).
+The middle bands run from the pixel memories' pin keep-out (826.38 + 10 = 836.38) to the north sums memories' keep-out (1122.66 - 20 = 1102.66), 266.28 um, and from the inner column's west edge to the core's east edge (1010.40 to 2719.68), channels included: 455,147 um2. The perfusion unit, the result port and the APB registers (267,355 um2) fill them to 0.59. The estimator (358,801 um2) does not fit beside them: both together would fill the middle bands to 1.38, and the estimator alone in the inner middle band filled it to 1.64 (``runs/route-1.rst``). The only free area of its size is the western strip, 960 um wide, which otherwise holds only the stream input (17,785 um2).
 
 The estimator reads the four sums memories through the lanes' sweep registers, which sit at the sums memories' pin edges (y = 472.50 in the south, 1241.44 in the north), and sends its words east to the perfusion unit and the result port. Its fence therefore lies at the east side of the strip, between the lane bands, and opens onto the middle band:
 
 .. table:: Estimator fence
 
-   ============  ================================================================  ==========
-   Edge          Derivation                                                        Value (um)
-   ============  ================================================================  ==========
-   east          inner column's west edge less half a channel, 1010.40 - 20        990.24
-   south         south sums memories' keep-out plus a gap of 20, 472.50 - 10 + 20  483.84
-   north         north sums memories' keep-out less the gap, 1241.44 + 10 - 20     1228.50
-   west          east edge less 358,801 / 0.60 / 744.66 = 803.0                    186.72
-   ============  ================================================================  ==========
+   ============  =========================================================================  ==========
+   Edge          Derivation                                                                 Value (um)
+   ============  =========================================================================  ==========
+   east          inner column's west edge less half a channel, 1010.40 - 20 = 990.40        990.24
+   south         south sums memories' keep-out plus a gap of 20, 472.50 - 10 + 20 = 482.50  483.84
+   north         north sums memories' keep-out less the gap, 1241.44 + 10 - 20 = 1231.44    1228.50
+   west          east edge less 358,801 / 0.60 / 744.66 = 803.05                            186.72
+   ============  =========================================================================  ==========
 
-Edges are rounded outward to the rows and sites, so the fence is 803.52 x 744.66 um and its density is 0.60. The stream input keeps the 177 um west of it, where the ``bf_*`` pins lie (y = 344 to 1376). The 20-um gaps and the inner column's west channel stay free for the lanes' sweep words and for the buffers that repair adds later. Lanes 0 and 1 reach the fence's corners through that channel; lanes 2 and 3 reach it through their own bands or over the memory rows on Metal5.
+The east, south and north edges are rounded inward to the sites and rows, and the width outward to 1674 sites, so the fence is 803.52 x 744.66 um and its density is 0.60. The stream input keeps the 177 um west of it, where the ``bf_*`` pins lie (y = 344 to 1376). The 20-um gaps and the inner column's west channel stay free for the lanes' sweep words and for the buffers that repair adds later. Lanes 0 and 1 reach the fence's corners through that channel; lanes 2 and 3 reach it through their own bands or over the memory rows on Metal5.
 
-The fence alone does not work (``runs/floorplan-2.rst``). With only the estimator held, the placer pulled three quarters of the result port out of the middle bands to the fence's north and west edges and into lane band 1, and its nets to the middle bands crossed the north sums row and the inner pixel row, where Metal2 and Metal4 have no capacity: global routing ended 4,927 tracks over capacity, against 153. The middle bands' units need a fence of their own at the same time: the perfusion unit from the inner column's west edge, then the result port and the APB registers beside their pins at the east edge (1010.40 to 2719.68 by 839.16 to 1099.98, density 0.60). The flow has no working fence yet, so neither is built:
+The fence alone does not work (``runs/floorplan-2.rst``). With only the estimator held, the placer pulled three quarters of the result port out of the middle bands to the fence's north and west edges and into lane band 1, and its nets to the middle bands crossed the north sums row and the inner pixel row, where Metal2 and Metal4 have no capacity: global routing ended 4,927 tracks over capacity, against 153. The middle bands' units need a fence of their own at the same time: the perfusion unit from the inner column's west edge, then the result port and the APB registers beside their pins at the east edge (1010.40 to 2719.68 by 839.16 to 1099.98, the band's edges rounded inward to the rows, density 0.60). The flow has no working fence yet, so neither is built:
 
 - The placer's own regions (``odb::dbRegion`` with a group) stay at their starting overflow in this version. It takes every fixed area of the core off each region's area, which leaves a region negative free space.
 - Holding the units in place during the placer's timing-driven run, spread into their fences from the first placement, stalls the placer: at 0.19 overflow with the estimator held and at 0.34 with the middle bands' units held too, where it ends at 0.10 without them. A blockage over a held fence counts the held cells twice.
@@ -156,7 +156,7 @@ The fence alone does not work (``runs/floorplan-2.rst``). With only the estimato
 Metal5 budget
 ~~~~~~~~~~~~~
 
-Metal5 is the only horizontal layer over the macros and the upper one of two in the bands. Its tracks lie every 0.42 um from the core origin, and one in four is reserved for the chip. Each TopMetal1 strap's rail stacks land on Metal5 in a free group of three tracks at every rail of their net, every 7.56 um, so a strap blocks three tracks in 18 and a VSS and VDD pair six. A wire that runs straight across a pair keeps to the 7.5 tracks in 18 that neither blocks. Over the macros the SRAM straps take one free group in three. The pairs stand every 75.6 um, VSS at x = 22.58 + 75.6 k and VDD 4.4 um east of it, so one pair falls in every tenth or eleventh gcell column of the global router (7.2 um).
+Metal5 is the only horizontal layer over the macros and the upper one of two in the bands. Its tracks lie every 0.42 um from the core origin, and one in four is reserved for the chip. Each TopMetal1 strap's rail stacks land on Metal5 in a free group of three tracks at every rail of their net, every 7.56 um, so a strap blocks three tracks in 18 and a VSS and VDD pair six. A wire that runs straight across a pair keeps to the 7.5 tracks in 18 that neither blocks. That is an average over the pattern's period of 36 tracks (15 free in 36), and the rails stop where a macro cuts the rows, so the table counts each band's tracks one by one on eco-3's placed grid, from macro edge to macro edge. Over the macros the SRAM straps take one free group in three. The pairs stand every 75.6 um, VSS at x = 22.58 + 75.6 k and VDD 4.4 um east of it, so one pair falls in every tenth or eleventh gcell column of the global router (7.2 um).
 
 The clock trunk and its arms take one Metal5 track each where they run east-west, about ten in all, since the trunk has no wide rule. What is left is for the band's own signals and for nets that cross the macro rows.
 
@@ -168,12 +168,12 @@ The clock trunk and its arms take one Metal5 track each where they run east-west
    ==================  ===========  ======  ========  =============  ==============  =====  ===========  ==========
    south lane band     342.38       815     204       611            341             2      372          401
    middle band         296.28       705     176       529            298             4      344          498
-   north lane band     348.34       829     207       622            346             2      376          489
+   north lane band     348.34       830     207       623            347             2      376          489
    sums memory row     118.78       283     71        143            143             0      37           112
    pixel memory row    191.34       456     114       231            231             0      52           89
    ==================  ===========  ======  ========  =============  ==============  =====  ===========  ==========
 
-Peak demand is the most Metal5 routes that global routing puts across one gcell column of the band. In route-1 every band's peak stands above what a straight wire finds across a strap pair, and every one of the 131 gcells that its congestion report lists lies on a strap pair: x = 1080 um (86 of them, at the inner column's west edge in all three bands), 1231, 1382, 1685, 1836 and 2138 um. The router leaves one or two routes a gcell to the detailed router's jogs there. A floorplan that meets the aim keeps each band's peak below its free tracks across a pair, less the clock: 339, 294 and 344 routes in the lane and middle bands, 143 and 231 over the memory rows.
+Peak demand is the most Metal5 routes that global routing puts across one gcell column of the band. In route-1 every band's peak stands above what a straight wire finds across a strap pair, and every one of the 131 gcells that its congestion report lists lies on a strap pair: x = 1080 um (86 of them, at the inner column's west edge in all three bands), 1231, 1382, 1685, 1836 and 2138 um. The router leaves one or two routes a gcell to the detailed router's jogs there. A floorplan that meets the aim keeps each band's peak below its free tracks across a pair, less the clock: 339, 294 and 345 routes in the south, middle and north bands, 143 and 231 over the memory rows.
 
 .. table:: Pins
 
