@@ -6,17 +6,20 @@ ECO_SPEF_DIR ?=
 ECO_CLOCK_TARGET ?= 2.75
 # clock skew that the pads ahead of early taps aim at, ns, under the 0.6 ns limit (closing-1: 0.655)
 ECO_SKEW_GOAL ?= 0.5
-# Two rounds: the flow now repairs on the global routes at sign-off's RC, so the routed database starts near
-# sign-off's slack, where eco-3 started 2.9 ns short and took three
-ECO_ROUNDS ?= 2
+# Three rounds: the flow repairs on the global routes at sign-off's RC, so the routed database starts near
+# sign-off's slack, but closing-2's second round left a pixel memory's read data at -0.310 ns, which the
+# third takes up by pads on its capture leaves
+ECO_ROUNDS ?= 3
 # round to start from, with the database of the round before in place (a restart after a stop)
 ECO_FIRST_ROUND ?= 1
 # slew and capacitance margins of repair_design in percent, a round each: 30 left an SRAM address slew and an
 # SRAM read-data load over their limits (signoff-2)
-ECO_MARGINS ?= 50 50
+ECO_MARGINS ?= 50 50 50
 # setup margin of repair_timing in ns, a round each: 0.15 in the last of four rounds left +0.050 ns at sign-off;
 # with two rounds the last starts further off and moves more nets
-ECO_SETUP_MARGINS ?= 0.2 0.2
+ECO_SETUP_MARGINS ?= 0.2 0.2 0.2
+# setup and hold slack in ns that registers keep when their leaf gets pads for a capture short of 0.1 ns
+ECO_CAPTURE_MARGIN ?= 0.3
 # hold margin of repair_timing in ns, over the flow's 0.05 ns
 ECO_HOLD_MARGIN ?= 0.1
 # antenna repair rounds, each with a reroute (one left 1 net of 65 in round 3)

@@ -331,6 +331,23 @@ proc clock_tap_of {iterm} {
   }
   return NULL
 }
+proc insert_clock_pad {block buffer} {
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set pad [odb::dbInst_create $block $master "clock_pad_eco_$::round\_$::clock_pads_added"]
+  set pad_net [odb::dbNet_create $block "clock_pad_eco_net_$::round\_$::clock_pads_added"]
+  $pad_net setSigType CLOCK
+  $pad setSourceType NETLIST
+  $input disconnect
+  [$pad findITerm A] connect $net
+  [$pad findITerm X] connect $pad_net
+  $input connect $pad_net
+  $pad setLocation {*}[$buffer getLocation]
+  $pad setPlacementStatus PLACED
+  incr ::clock_pads_added
+  return $pad
+}
 proc pad_early_taps {block goal passes} {
   set late_derate 1.05
   set pad_delay 0.1
@@ -343,7 +360,6 @@ proc pad_early_taps {block goal passes} {
       dict lappend taps [$tap getName] $pin
     }
   }
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set added 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set latest -1e9
@@ -365,20 +381,7 @@ proc pad_early_taps {block goal passes} {
     }
     foreach entry $padded {
       lassign $entry name early
-      set tap [$block findInst $name]
-      set input [$tap findITerm A]
-      set net [$input getNet]
-      set pad [odb::dbInst_create $block $master "clock_pad_eco_$::round\_$::clock_pads_added"]
-      set pad_net [odb::dbNet_create $block "clock_pad_eco_net_$::round\_$::clock_pads_added"]
-      $pad_net setSigType CLOCK
-      $pad setSourceType NETLIST
-      $input disconnect
-      [$pad findITerm A] connect $net
-      [$pad findITerm X] connect $pad_net
-      $input connect $pad_net
-      $pad setLocation {*}[$tap getLocation]
-      $pad setPlacementStatus PLACED
-      incr ::clock_pads_added
+      set pad [insert_clock_pad $block [$block findInst $name]]
       utl::info FLW 972 [format "clock pad %s ahead of %s, earliest sink %.3f ns, latest %.3f ns" \
         [$pad getName] $name $early $latest]
     }
@@ -390,6 +393,75 @@ proc pad_early_taps {block goal passes} {
   return $added
 }
 set ::clock_pads_added 0
+
+# A register that captures an SRAM's read data far from the macro can miss setup after every repair
+# (closing-2: a pixel memory's read data at -0.337 ns after round 2's repair, behind 6.8 ns of access time and
+# six wire buffers), while the paths that it launches have 2 ns to spare. The leaf buffer of such a register
+# gets pads, one at a time, while a register on the leaf is short of the goal and every register on it keeps the
+# margin on the setup slack of its outputs and the hold slack of its inputs, and the leaf stays under the
+# latest sink of the clock.
+proc pad_capture_leaves {block goal margin passes} {
+  set late_derate 1.05
+  set pad_delay 0.1
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set latest -1e9
+    foreach pin [all_registers -clock clk -clock_pins] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise] / $late_derate)}]
+    }
+    set leaves {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $goal] {
+      set pin [$path_end pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set clock [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]
+            && [$iterm getInst] ni $leaves} {
+          lappend leaves [$iterm getInst]
+        }
+      }
+    }
+    set padded 0
+    foreach leaf $leaves {
+      set launch 1e9
+      set hold 1e9
+      set arrival -1e9
+      foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set cell [get_cells [[$iterm getInst] getName]]
+        foreach pin [get_pins -of_objects $cell] {
+          if {[get_property $pin direction] eq "output"} {
+            set launch [expr {min($launch, [get_property $pin slack_max])}]
+          } elseif {[get_property $pin lib_pin_name] in {CLK A_CLK}} {
+            set arrival [expr {max($arrival, [get_property $pin arrival_max_rise] / $late_derate)}]
+          } else {
+            set hold [expr {min($hold, [get_property $pin slack_min])}]
+          }
+        }
+      }
+      if {$launch < $margin + $pad_delay || $hold < $margin + $pad_delay || $arrival + $pad_delay > $latest} {
+        continue
+      }
+      set pad [insert_clock_pad $block $leaf]
+      incr padded
+      utl::info FLW 974 [format "clock pad %s ahead of leaf %s, launch slack %.3f ns, hold slack %.3f ns" \
+        [$pad getName] [$leaf getName] $launch $hold]
+    }
+    if {!$padded} {
+      break
+    }
+    incr added $padded
+  }
+  return $added
+}
 
 proc remove_clock_pad {block name} {
   set inst [$block findInst $name]
@@ -633,6 +705,9 @@ repair_design {*}$long_wire_args
 # capture flops (closing-1).
 set ::env(SETUP_MOVE_SEQUENCE) "$::env(SETUP_MOVE_SEQUENCE),buffer"
 repair_timing_helper -setup
+if {[env_var_exists_and_non_empty ECO_CAPTURE_MARGIN]} {
+  utl::info FLW 976 "[pad_capture_leaves $block 0.1 $::env(ECO_CAPTURE_MARGIN) 8] clock pads added ahead of capture leaves"
+}
 repair_timing_helper -hold
 
 # Hold repair leaves a few endpoints in each round (RSZ-0064), so each of them gets a delay cell in front of
