@@ -397,9 +397,10 @@ set ::clock_pads_added 0
 # A register that captures an SRAM's read data far from the macro can miss setup after every repair
 # (closing-2: a pixel memory's read data at -0.337 ns after round 2's repair, behind 6.8 ns of access time and
 # six wire buffers), while the paths that it launches have 2 ns to spare. The leaf buffer of such a register
-# gets pads, one at a time, while a register on the leaf is short of the goal and every register on it keeps the
-# margin on the setup slack of its outputs and the hold slack of its inputs, and the leaf stays under the
-# latest sink of the clock.
+# gets pads, one at a time, while a register on the leaf is short of the goal, every register on it keeps the
+# margin on the setup slack of its outputs and a pad's delay of hold slack on its inputs, and the leaf stays
+# under the latest sink of the clock. Hold repair follows, since hold repair leaves most endpoints near its
+# 0.1 ns margin at the fast corner.
 proc pad_capture_leaves {block goal margin passes} {
   set late_derate 1.05
   set pad_delay 0.1
@@ -447,7 +448,9 @@ proc pad_capture_leaves {block goal margin passes} {
           }
         }
       }
-      if {$launch < $margin + $pad_delay || $hold < $margin + $pad_delay || $arrival + $pad_delay > $latest} {
+      if {$launch < $margin + $pad_delay || $hold < $pad_delay || $arrival + $pad_delay > $latest} {
+        utl::info FLW 975 [format "leaf %s not padded: launch slack %.3f ns, hold slack %.3f ns, clock %.3f ns" \
+          [$leaf getName] $launch $hold $arrival]
         continue
       }
       set pad [insert_clock_pad $block $leaf]
