@@ -398,18 +398,22 @@ set ::clock_pads_added 0
 # (closing-2: a pixel memory's read data at -0.337 ns after round 2's repair, behind 6.8 ns of access time and
 # six wire buffers), while the paths that it launches have 2 ns to spare. The leaf buffer of such a register
 # gets pads, one at a time, while a register on the leaf is short of the goal, every register on it keeps the
-# margin on the setup slack of its outputs and a pad's delay of hold slack on its inputs, and the leaf stays
-# under the latest sink of the clock. Hold repair follows, since hold repair leaves most endpoints near its
-# 0.1 ns margin at the fast corner.
-proc pad_capture_leaves {block goal margin passes} {
+# margin on the setup slack of its outputs, and the leaf stays within the skew goal of the earliest sink or
+# under the latest. Hold repair follows, which leaves most endpoints near its 0.1 ns margin at the fast corner,
+# so a leaf only needs hold slack left.
+proc pad_capture_leaves {block goal margin skew passes} {
   set late_derate 1.05
   set pad_delay 0.1
   set added 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set latest -1e9
+    set earliest 1e9
     foreach pin [all_registers -clock clk -clock_pins] {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise] / $late_derate)}]
+      set arrival [expr {[get_property $pin arrival_max_rise] / $late_derate}]
+      set latest [expr {max($latest, $arrival)}]
+      set earliest [expr {min($earliest, $arrival)}]
     }
+    set limit [expr {max($latest, $earliest + $skew)}]
     set leaves {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $goal] {
@@ -448,7 +452,7 @@ proc pad_capture_leaves {block goal margin passes} {
           }
         }
       }
-      if {$launch < $margin + $pad_delay || $hold < $pad_delay || $arrival + $pad_delay > $latest} {
+      if {$launch < $margin + $pad_delay || $hold < 0 || $arrival + $pad_delay > $limit} {
         utl::info FLW 975 [format "leaf %s not padded: launch slack %.3f ns, hold slack %.3f ns, clock %.3f ns" \
           [$leaf getName] $launch $hold $arrival]
         continue
@@ -709,7 +713,7 @@ repair_design {*}$long_wire_args
 set ::env(SETUP_MOVE_SEQUENCE) "$::env(SETUP_MOVE_SEQUENCE),buffer"
 repair_timing_helper -setup
 if {[env_var_exists_and_non_empty ECO_CAPTURE_MARGIN]} {
-  utl::info FLW 976 "[pad_capture_leaves $block 0.1 $::env(ECO_CAPTURE_MARGIN) 8] clock pads added ahead of capture leaves"
+  utl::info FLW 976 "[pad_capture_leaves $block 0.1 $::env(ECO_CAPTURE_MARGIN) $::env(ECO_SKEW_GOAL) 8] clock pads added ahead of capture leaves"
 }
 repair_timing_helper -hold
 
