@@ -267,8 +267,8 @@ The rules are built by script from the installed kit at every run, as tightening
    ===================================================  ========================================================  ======================================================
    Clock nets from the root down to the level ahead     every clock net that drives a clock buffer or clock       every connected run of such a net's shapes on Metal1 to
    of the leaf buffers use Metal4 and Metal5 only       gate (``apb_clk`` and gated clocks included) gets the     Metal3, vias to Metal4 included, is pin access
-   (trunk nets), apart from pin access                  global router's clock layer range; the detailed router
-                                                        has no range of its own for a net (open)
+   (trunk nets), apart from pin access                  global router's clock layer range, and after the ECO
+                                                        the trunk is routed again alone on Metal4 and Metal5
    Every flip-flop and every cell with five or more     master list from the kit's LEF, placement padding before  no cell but fill within one site on either side
    signal pins has one site of padding on each side     every legalization
    One Metal5 track in four stays empty                 routing blockages on the reserved tracks, grid straps     no Metal5 shape within spacing of a minimum-width wire
@@ -276,6 +276,23 @@ The rules are built by script from the installed kit at every run, as tightening
    ===================================================  ========================================================  ======================================================
 
 Pin access is the stack from a pin up to Metal4 that stays within the pin's cell, grown by one routing track on each layer: 0.42 um on Metal1 and Metal3 and 0.48 um on Metal2, the pitches of the kit's technology LEF, with each via taking the pitch of the metal below it. A via stack on a Metal1 pin lies inside the cell, and the one track allows for an access point at the cell's edge and the enclosures around it. For the clock port the port's own shape stands for the cell. A lower-layer run that leaves the cell by more, or joins two cells, breaks the rule. This replaces a bound of 5 um from a pin, which came from a trial route and let runs cross neighbouring cells.
+
+The detailed router has one layer range for all nets, so a trunk net routed with the signal nets takes Metal2 and Metal3 wherever they are free (524 runs beyond pin access in closing-2). After the ECO's last round, ``flow/eco/trunk`` therefore routes the trunk again in passes of its own, a session each:
+
+.. table:: Trunk passes
+
+   ===========  =====================================================================================  ==========
+   Pass         Work                                                                                   Iterations
+   ===========  =====================================================================================  ==========
+   alone        every trunk net unrouted and routed again on Metal4 and Metal5, all other wires kept   2
+   markers      the signal nets of the first pass's markers routed again on Metal2 to Metal5           20
+   again        only if rule a still fails: the trunk nets with exceptions routed again on Metal4      8
+                and Metal5, the rest of the trunk and the signal nets within 30 um held
+   signals      only if markers remain: their signal nets again around the held trunk                 20
+   finish       antenna repair as in the ECO where a pass broke the ratio, then fill                   1
+   ===========  =====================================================================================  ==========
+
+A net is held against the router's repair by a second copy of its first via in front of its wire, as a ``FIXED`` path, since the router leaves a net alone whose wire starts with one. The copy lies on its original and adds no geometry. The pass ``again`` takes its nets from the compliance report with every exception listed (``--shown``).
 
 The trunk nets and the padded masters are defined once, in ``flow/rules/trunk_nets.tcl`` and ``flow/rules/padded_masters.tcl``. The compliance report runs that definition on the database it measures, which writes both sets beside the report (``clock_trunk_nets.txt``, ``padded_masters.txt``), derives both sets again by its own code, and fails when they differ. Each rule's figure comes with its population (trunk nets and their shapes, padded instances and their neighbours, reserved tracks and the Metal5 shapes checked), so that a zero is seen to cover something.
 

@@ -23,7 +23,9 @@ parser.add_argument("--report", required=True, help="reStructuredText report to 
 parser.add_argument("--rules", default="abc", help="rules to measure, a subset of abc (b alone before routing)")
 parser.add_argument("--sets", help="folder with the flow's clock_trunk_nets.txt and padded_masters.txt; "
                     "by default the flow's definition is run on the database")
+parser.add_argument("--shown", type=int, default=SHOWN, help="exceptions listed per rule")
 arguments = parser.parse_args()
+SHOWN = arguments.shown
 
 lines = []
 failures = []
