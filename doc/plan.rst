@@ -292,7 +292,7 @@ The detailed router has one layer range for all nets, so a trunk net routed with
    finish       antenna repair as in the ECO where a pass broke the ratio, then fill                   1
    ===========  =====================================================================================  ==========
 
-A net is held against the router's repair by a second copy of its first via in front of its wire, as a ``FIXED`` path, since the router leaves a net alone whose wire starts with one. The copy lies on its original and adds no geometry. The pass ``again`` takes its nets from the compliance report with every exception listed (``--shown``).
+A net is held against the router's repair by a second copy of its first via in front of its wire, as a ``FIXED`` path, since the router leaves a net alone whose wire starts with one. The copy lies on its original, but sign-off's routing check reads the pair as a cut short, so ``strip.py`` takes the copies off again: the signal nets' after the pass ``again``, the trunk's after the antenna repair (``runs/trunk-1.rst``). The kit's extraction then runs again for the project's own checks and the views. The pass ``again`` takes its nets from the compliance report with every exception listed (``--shown``).
 
 The trunk nets and the padded masters are defined once, in ``flow/rules/trunk_nets.tcl`` and ``flow/rules/padded_masters.tcl``. The compliance report runs that definition on the database it measures, which writes both sets beside the report (``clock_trunk_nets.txt``, ``padded_masters.txt``), derives both sets again by its own code, and fails when they differ. Each rule's figure comes with its population (trunk nets and their shapes, padded instances and their neighbours, reserved tracks and the Metal5 shapes checked), so that a zero is seen to cover something.
 

@@ -133,6 +133,51 @@ Metal5 at the pairs. The longer rows did not cost Metal2 capacity, since they st
 repair the control's incremental reroute warned ``GRT-0115`` and rewrote its congestion report with 133 gcells
 (142 tracks) over, while the trial's gave no warning.
 
+Kit DRC on the staggered rows
+-----------------------------
+
+The VDD and VSS shapes that touch five windows of the trial database were written to GDS on the kit's layer map
+and checked with the kit's ``run_drc.py``, as in cdens-2. The run took the tables metal1, metaln, via1, vian,
+topvia1 and topmetal1, without FEOL, density and off-grid rules, in one process of three threads. Its 48 rules
+are M1 to M5 (a, b, e, f, g, i), V1 to V4 (a, b, c), TV1 (a to d) and TM1 (a, b). The bad input draws the grid
+again on closing-2's clock-tree database with the Via1 to Via4 cuts at a 0.36-um pitch, 0.17 um apart. Its stack
+places, Metal4 bars and Metal5 pads are those of the trial, and the SRAM straps' vias keep the kit's pitch. A
+fallback stack is one on a rail whose own parity reaches no strap.
+
+.. table:: Kit DRC on the grid's shapes around the staggered stacks
+
+   =====================  ==========================================  ==========  =============================
+   Window (um)            Content                                     Trial grid  Cuts at a 0.36-um pitch
+   =====================  ==========================================  ==========  =============================
+   1822-1857 x 1130-1230  channel between two SRAMs, 27 stacks on     0           459 each of V1.b, V2.b, V3.b,
+                          every rail of both nets, 13 of them                     675 V4.b
+                          fallback stacks
+   2685-2720 x 5-45       east core edge at the bottom rail, 9        0           153 each of V1.b, V2.b, V3.b,
+                          stacks, 5 fallback, a VSS TopVia1 beyond                225 V4.b
+                          its strap's end
+   2685-2720 x 1085-1145  east core edge where the straps beside an   0           136 each of V1.b, V2.b, V3.b,
+                          SRAM begin, 8 stacks, 3 fallback                        200 V4.b
+   1371-1406 x 1570-1610  SRAM edge, 3 stacks, 10 SRAM Via4 and 4     0           51 each of V1.b, V2.b, V3.b,
+                          TopVia1 vias, the nearest 5.04 um from a                75 V4.b
+                          stack
+   400-435 x 600-640      open logic (a cdens-2 window), 5 stacks on  0           85 each of V1.b, V2.b, V3.b,
+                          alternate rails                                         125 V4.b
+   =====================  ==========================================  ==========  =============================
+
+.. code-block:: text
+
+   trial grid, channel window, items in the results database
+   48 rules, 0 violations
+   cuts at a 0.36-um pitch, channel window
+   48 rules, 2052 violations V1.b:459 V2.b:459 V3.b:459 V4.b:675
+   ERROR   | Violated rules are : {'V3.b', 'V2.b', 'V4.b', 'V1.b'}
+
+No rule gives a marker on the trial grid. The bad input gives exactly 17 V1.b to V3.b markers for each 18-cut row
+and 25 V4.b markers for each two-row Via4 (16 along the rows and 9 across), so the deck sees every cut of every
+stack in the windows. The VSS TopVia1 at y = 10.50 um lies wholly below its strap's end and passes TV1.d through
+its own TopMetal1 enclosure. Cells, signal wires and the macros' pins were not in the GDS. The window scripts and
+the bad input's copy of the stack script are kept outside the tree with the trial's.
+
 Not checked
 -----------
 
@@ -140,8 +185,8 @@ No IR drop was run, and neither was sign-off's current density or the project's 
 stack and rail currents above are estimates from the plan and from closing-2, and only a routed build can measure
 them. No detailed route, fill or final report was run, so the routed violations and antennas are not known.
 Timing was not checked. The flow script's slack on the global routes before and after repair (-0.60 and -0.47 ns,
-against -1.43 and -0.44 ns for the control) is an estimate at the flow's RC and is not sign-off. The new via rows
-were not run through the kit's DRC deck. The 18-cut rows keep the 0.48-um pitch that cdens-2 found clean, and
-Via4's two rows match the SRAM straps' vias, but neither was checked on this grid. The trial changes no file of
-the flow. Putting it in ``flow/power/rail_stacks.tcl`` needs a full build, and that build must settle the cut
-count (18 or 21) from its own measured currents.
+against -1.43 and -0.44 ns for the control) is an estimate at the flow's RC and is not sign-off. The kit's DRC
+saw the grid's shapes in five windows only, without cells, signal wires or the macros' pins, so the other stacks
+and the full chip were not checked. Its via tables check only cut width, cut space and metal enclosure. The trial
+changes no file of the flow. Putting it in ``flow/power/rail_stacks.tcl`` needs a full build, and that build must
+settle the cut count (18 or 21) from its own measured currents.

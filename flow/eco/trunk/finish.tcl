@@ -1,4 +1,5 @@
-# The trunk passes' last database: antennas repaired as in the ECO, then fill
+# The trunk passes' last database: antennas repaired as in the ECO, then fill; strip.py then takes the
+# trunk's front via copies off
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TRUNK_ODB) 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -25,4 +26,4 @@ set_placement_padding -masters [padded_masters] -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+write_db [file join $::env(RESULTS_DIR) 6_trunk_filled.odb]

@@ -48,8 +48,11 @@ else
   "${PYTHON_EXE:-python3}" "$here/regions.py" "${work}_markers_rule_a.rst" "${work}_alone_drc.rpt" "${work}_regions.txt"
   run_pass again START_ODB="$last" REGIONS="${work}_regions.txt" ITERATIONS=8 END_ODB="${work}_again.odb" \
     DRC_REPORT="${work}_again_drc.rpt"
-  last=${work}_again.odb
   last_drc=${work}_again_drc.rpt
+  openroad -python -no_splash -exit "$here/strip.py" --odb "${work}_again.odb" --out "${work}_released.odb" \
+    --released > "${logs}_released.log" 2>&1 || { tail -5 "${logs}_released.log"; exit 1; }
+  grep FLW-1026 "${logs}_released.log"
+  last=${work}_released.odb
   if [ "$(markers "$last_drc")" != 0 ]; then
     run_pass signals START_ODB="$last" MARKERS="$last_drc" ITERATIONS=20 END_ODB="${work}_signals.odb" \
       DRC_REPORT="${work}_signals_drc.rpt"
