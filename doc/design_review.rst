@@ -144,7 +144,7 @@ The plan was reviewed before design work against the requirements, and a second 
      - A straight Metal5 wire across a TopMetal1 strap pair finds 15 free tracks in 36, and route-1's busiest column in each band needs more (south 372 against 339, middle 344 against 294, north 376 against 345).
      - Open. Landing each strap's stacks on alternate rails of its net, staggered between neighbouring pairs, blocks 6 tracks in 36 rather than 12. It doubles each stack's current, so the rows grow from 9 to 18 cuts (stagger-1, an estimate). Not yet in the flow.
      - global-route overflow per layer
-     - 128 gcells over on closing-2's first pass; 0 with staggered stacks on the same placement (stagger-1), open
+     - 128 gcells over on closing-2's first pass; 0 with staggered stacks on the same placement (stagger-1) and in the flow to global routing (stagger-2), open
    * - T2
      - high
      - The floorplan relies on two fences that the flow cannot build; with the estimator fenced alone global routing ended 4,927 tracks over capacity.
