@@ -20,7 +20,9 @@ the fast one, and antenna, IR drop, routing, electrical, DRC (main deck) and LVS
 the excepted endpoints, 17,294 against closing-2's 17,288. A run with ``--record`` into
 ``build/signoff_record`` (1,057 s at 8 cores) renewed ``runs/signoff.csv`` and gives SIGNOFF PASS with 29 checks
 passed. Its equivalence check left 14 of 28,647 compare points on 20,000 random cycles, where the first run
-proved every one. Every project check passes, and compliance rule a is 0 for the first time in a built
+proved every one. After it, ``signoff run --release`` into ``build/signoff_release`` (1,017 s at 12 cores) gives
+SIGNOFF PASS with 30 checks passed. Release 1.0 is still not made from it, because the layout is not one clean
+checkout and global routing still overflows. Every project check passes, and compliance rule a is 0 for the first time in a built
 layout.
 
 .. table:: Stage times at 12 threads (``build/flow/stage_times.txt``)
