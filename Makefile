@@ -229,6 +229,15 @@ compliance-bad:
 		--report $(OWN)/compliance_bad.rst
 	grep -q FAIL $(OWN)/compliance_bad.rst
 
+# the via-copy strip's own wire comparison, with an encoder that drops a point
+.PHONY: strip-bad
+strip-bad:
+	mkdir -p $(OWN)/strip_bad
+	! openroad -python -no_splash -exit tests/cases/strip_bad/drop_point.py --odb $(ECO_RESULTS)/6_trunk_filled.odb \
+		--out $(OWN)/strip_bad/6_1_fill.odb > $(OWN)/strip_bad.txt 2>&1
+	cat $(OWN)/strip_bad.txt
+	grep -q '^FAIL: the wire of .* differs from its shapes once its copies are off' $(OWN)/strip_bad.txt
+
 # bench runs with the checks that look inside the design, and the mutants that only they catch
 INTERNAL_CHECKS ?= $(OWN)/internal_checks
 .PHONY: internal-checks internal-checks-bad
@@ -260,7 +269,7 @@ internal-checks-bad:
 # the whole level from a clean checkout: layout, sign-off and the project's own checks (outside CI)
 OWN_CHECKS = scan-shift reset-xcheck utilization clock-skew current-density compliance internal-checks
 OWN_BAD = scan-shift-bad reset-xcheck-bad utilization-bad clock-skew-bad current-density-bad compliance-bad \
-	internal-checks-bad
+	internal-checks-bad strip-bad
 .PHONY: signoff own-checks own-checks-bad
 signoff: eco
 	status=0; start=$$(date +%s); \

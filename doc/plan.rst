@@ -156,7 +156,7 @@ The fence alone does not work (``runs/floorplan-2.rst``). With only the estimato
 Metal5 budget
 ~~~~~~~~~~~~~
 
-Metal5 is the only horizontal layer over the macros and the upper one of two in the bands. Its tracks lie every 0.42 um from the core origin, and one in four is reserved for the chip. Each TopMetal1 strap's rail stacks land on Metal5 in a free group of three tracks at every rail of their net, every 7.56 um, so a strap blocks three tracks in 18 and a VSS and VDD pair six. A wire that runs straight across a pair keeps to the 7.5 tracks in 18 that neither blocks. That is an average over the pattern's period of 36 tracks (15 free in 36), and the rails stop where a macro cuts the rows, so the table counts each band's tracks one by one on eco-3's placed grid, from macro edge to macro edge. Over the macros the SRAM straps take one free group in three. The pairs stand every 75.6 um, VSS at x = 22.58 + 75.6 k and VDD 4.4 um east of it, so one pair falls in every tenth or eleventh gcell column of the global router (7.2 um).
+Metal5 is the only horizontal layer over the macros and the upper one of two in the bands. Its tracks lie every 0.42 um from the core origin, and one in four is reserved for the chip. Each TopMetal1 strap's rail stacks land on Metal5 in a free group of three tracks. With a stack at every rail of its net, every 7.56 um, a strap blocked three tracks in 18 and a VSS and VDD pair six, so a wire that runs straight across a pair kept to 15 tracks in 36, the pattern's period. The grid now lands each strap pair's stacks on alternate rails of its net, staggered between neighbouring pairs (Power grid), so a pair blocks 6 tracks in 36 and a straight wire finds 21 (20.94 counted across closing-2's 36 strap pairs, ``runs/stagger-1.rst``). The rails stop where a macro cuts the rows, so the table counts each band's tracks one by one on eco-3's placed grid, from macro edge to macro edge, for the stacks at every rail. Over the macros the SRAM straps take one free group in three. The pairs stand every 75.6 um, VSS at x = 22.58 + 75.6 k and VDD 4.4 um east of it, so one pair falls in every tenth or eleventh gcell column of the global router (7.2 um).
 
 The clock trunk and its arms take one Metal5 track each where they run east-west, about ten in all, since the trunk has no wide rule. What is left is for the band's own signals and for nets that cross the macro rows.
 
@@ -173,7 +173,7 @@ The clock trunk and its arms take one Metal5 track each where they run east-west
    pixel memory row    191.34       456     114       231            231             0      52           89
    ==================  ===========  ======  ========  =============  ==============  =====  ===========  ==========
 
-Peak demand is the most Metal5 routes that global routing puts across one gcell column of the band. In route-1 every band's peak stands above what a straight wire finds across a strap pair, and every one of the 131 gcells that its congestion report lists lies on a strap pair: x = 1080 um (86 of them, at the inner column's west edge in all three bands), 1231, 1382, 1685, 1836 and 2138 um. The router leaves one or two routes a gcell to the detailed router's jogs there. A floorplan that meets the aim keeps each band's peak below its free tracks across a pair, less the clock: 339, 294 and 345 routes in the south, middle and north bands, 143 and 231 over the memory rows.
+The last column of the table is the count for stacks at every rail; the staggered grid leaves about 21/15 of it. Peak demand is the most Metal5 routes that global routing puts across one gcell column of the band. In route-1 every band's peak stands above what a straight wire finds across a strap pair, and every one of the 131 gcells that its congestion report lists lies on a strap pair: x = 1080 um (86 of them, at the inner column's west edge in all three bands), 1231, 1382, 1685, 1836 and 2138 um. The router leaves one or two routes a gcell to the detailed router's jogs there. A floorplan that meets the aim keeps each band's peak below its free tracks across a pair, less the clock: 339, 294 and 345 routes in the south, middle and north bands, 143 and 231 over the memory rows.
 
 .. table:: Pins
 
@@ -215,9 +215,9 @@ Standard-cell rails are on Metal1. The grid is Metal5 (horizontal) and TopMetal1
 
 The block's own Metal5 track grid has the LEF pitch of 0.42 um from the core origin, and tracks 0, 4, 8 and so on are reserved for the chip. A Metal5 strap must fit between two reserved tracks with the wide-wire spacing of 0.24 um, so it is at most 1.00 um wide (three free tracks span 4 x 0.42 - 0.20 - 2 x 0.24 = 1.00 um). Rails repeat every 3.78 um, nine tracks, so they step through all four track phases, and a straight stack from a rail lands on or beside a reserved track for three rails in four. Each rail stack therefore jogs on Metal4, by up to 0.84 um (two tracks), to the middle of a free track group.
 
-The rail-stack pitch along a rail is the TopMetal1 strap pitch of its net, 75.6 um. A rail is 0.44 um wide, so at the LEF's 1 mA/um it carries at most 0.44 mA. If the cells on both sides of a rail draw i per micron of rail and the stacks stand P apart, the rail carries i x P / 2 when the two stacks split the load evenly, and at most i x P when one stack feeds it all. Taking the bound, P <= 0.44 mA / i.
+The rail-stack pitch along a rail is twice the TopMetal1 strap pitch of its net, 151.2 um. Each strap pair feeds the rails of one parity, counted by row from the core origin, and its neighbours feed the others; a rail that its own parity cannot reach, where a macro or the core edge cuts it short, takes a stack at every strap that it reaches. Stacks at every rail, at 75.6 um, left a straight Metal5 wire 15 free tracks in 36 across a strap pair, and closing-2's first global route ended 128 gcells over capacity, 105 on Metal5, all at strap pairs. Staggered, the same placement ended at none (``runs/stagger-1.rst``). A rail is 0.44 um wide, so at the LEF's 1 mA/um it carries at most 0.44 mA. If the cells on both sides of a rail draw i per micron of rail and the stacks stand P apart, the rail carries i x P / 2 when the two stacks split the load evenly, and at most i x P when one stack feeds it all. Taking the bound, P <= 0.44 mA / i.
 
-The technology LEF gives ``DCCURRENTDENSITY AVERAGE 0.4`` on Via1 to Via4 and 1.4 on TopVia1 without a unit. The LEF language states a cut layer's value in mA per square micron of cut (LEF/DEF 5.8 reference, Layer (Cut), ``DCCURRENTDENSITY``), where a routing layer's is in mA per micron of width. A 0.19-um cut (0.0361 um2) therefore carries 0.0144 mA and a 0.42-um TopVia1 cut (0.1764 um2) 0.247 mA. Via1 stands on the rail, and the 0.44-um rail holds one row of cuts, since two rows need 2 x 0.19 + 0.29 + 2 x 0.05 = 0.77 um. Each stack is therefore one row along the rail at the kit's generated pitch of 0.48 um (spacing 0.29), with the same count on Via1 to Via4. In one row a cut has two neighbours, so the row also meets ``SPACING 0.29 ADJACENTCUTS 3 WITHIN 0.311``. On eco-3 the worst stack carried 0.0861 mA at the workload, so four cuts stood at 1.49 of the limit. Nine cuts hold it at two thirds, which leaves a factor of 1.5 for the currents to shift by the next build. TopVia1 keeps its two cuts.
+The technology LEF gives ``DCCURRENTDENSITY AVERAGE 0.4`` on Via1 to Via4 and 1.4 on TopVia1 without a unit. The LEF language states a cut layer's value in mA per square micron of cut (LEF/DEF 5.8 reference, Layer (Cut), ``DCCURRENTDENSITY``), where a routing layer's is in mA per micron of width. A 0.19-um cut (0.0361 um2) therefore carries 0.0144 mA and a 0.42-um TopVia1 cut (0.1764 um2) 0.247 mA. Via1 stands on the rail, and the 0.44-um rail holds one row of cuts, since two rows need 2 x 0.19 + 0.29 + 2 x 0.05 = 0.77 um. Each stack is therefore one row along the rail at the kit's generated pitch of 0.48 um (spacing 0.29), with the same count on Via1 to Via4. In one row a cut has two neighbours, so the row also meets ``SPACING 0.29 ADJACENTCUTS 3 WITHIN 0.311``. On eco-3 the worst stack carried 0.0861 mA at the workload, so four cuts stood at 1.49 of the limit, and nine cuts were chosen for two thirds. closing-2 and closing-3 measured 0.0967 and 0.0966 mA on nine cuts, 0.74 of the limit. A staggered stack feeds twice the rail and carries about twice the current, so it has 18 cuts on Via1 to Via3, one row of 8.35 um, and two rows of nine on Via4, so that the Metal5 pad keeps its 4.23 um. That holds the nine-cut stacks' 0.74 and not the two thirds of the first estimate; 21 cuts would restore two thirds, but their rows were neither drawn nor checked by the kit's rules. TopVia1 keeps its two cuts, at about 0.39 of its limit doubled.
 
 .. table:: Rail-stack cuts from the worst stack current (eco-3, ``runs/cdens-2.rst``)
 
@@ -236,7 +236,7 @@ The technology LEF gives ``DCCURRENTDENSITY AVERAGE 0.4`` on Via1 to Via4 and 1.
 
 The estimate scales eco-3's stack currents by four ninths. The lower stack resistance moves every stack alike, so the split between stacks should hold, but the figure that counts comes from the next routed build. Nine cuts carry 0.130 mA, less than the 0.149 mA of the densest 75.6-um stretch. That stretch loads its stack fully only if the stack feeds it alone, and on eco-3 the worst stack carried 0.58 of it.
 
-Nine-cut rows fit 12,436 of the 12,526 stack places. The other 90 lie on one VSS strap at x = 1006.5 um, where the longer row would run past the end of its rail, and every rail keeps at least one stack. On three windows of the placed database, KLayout runs the kit's Metal1 to TopMetal1 and Via1 to TopVia1 rules on the grid's shapes and finds no violation. The same rows at a 0.36-um pitch give 88 violations of each of V1.b, V2.b and V3.b in a window of eleven stacks (``runs/cdens-2.rst``).
+With stacks at every rail, nine-cut rows fit 12,436 of the 12,526 stack places. The other 90 lie on one VSS strap at x = 1006.5 um, where the longer row would run past the end of its rail, and every rail keeps at least one stack. On three windows of the placed database, KLayout runs the kit's Metal1 to TopMetal1 and Via1 to TopVia1 rules on the grid's shapes and finds no violation. The same rows at a 0.36-um pitch give 88 violations of each of V1.b, V2.b and V3.b in a window of eleven stacks (``runs/cdens-2.rst``). Staggered, closing-2's placement has 3,198 stacks per net; 180 short rails are fed at every strap that they reach, one stack each, and no rail is left without one. The kit's rules find no violation on five windows of the 18-cut rows and fail the same rows at a 0.36-um pitch (``runs/stagger-1.rst``).
 
 Current density is judged at the sustained workload's activity, which is where the specification takes power (sign-off's power check, 129.75 mW at 1.2 V). The densest 75.6-um stretch of rail then draws 0.149 mA, in the estimator's divider; the CORDIC's densest draws 0.127 mA. The timer's default activity (291 mW at the slow corner) toggles the CORDIC about a hundred times harder than the workload does, so its densest stretch draws 1.96 mA there; that figure is kept as a margin and not judged.
 
@@ -253,7 +253,7 @@ Current density is judged at the sustained workload's activity, which is where t
    largest rail current at 75.6 um                   0.102 mA (0.23)      0.913 mA (2.08)
    ================================================  ===================  ======================
 
-At 75.6 um the rails hold 0.23 of their limit at the workload, a margin of 4.3 times, and even the bound (0.149 mA, 0.34) leaves three times. Under the default activity the CORDIC's rails would need stacks every 17 to 34 um. The pitch stays at 75.6 um: the straps at a third of it cost slack and global-route overflow (``runs/grid-1.rst``), and nothing exceeds its limit at the workload.
+At 75.6 um the rails hold 0.23 of their limit at the workload, a margin of 4.3 times, and even the bound (0.149 mA, 0.34) leaves three times. Under the default activity the CORDIC's rails would need stacks every 17 to 34 um. The strap pitch stays at 75.6 um: the straps at a third of it cost slack and global-route overflow (``runs/grid-1.rst``), and nothing exceeds its limit at the workload. The staggered stacks double the rail length that each stack feeds, so the largest rail current at the workload doubles too, to about 0.20 mA (0.46) on closing-2's currents.
 
 Manufacturability rules
 -----------------------
