@@ -63,11 +63,13 @@ set first_pair [tcl::mathfunc::min {*}$strap_x0]
 # track for three rails in four. Each stack rises to Metal4 at the rail, runs on Metal4 (0.84 um at most) to
 # the middle track of the nearest free group, and lands there on Metal5 and TopMetal1. A strap pair feeds the
 # rails of one parity and its neighbours the others. A rail that its own parity cannot reach, where the row
-# runs past the rail's end, takes a stack at every strap that it can.
+# runs past the rail's end, takes a stack at every strap that it can. A strap cut short by the macros is tied to
+# the grid only through the rails, so every rail that reaches one takes a stack there whatever its parity.
 set stacks 0
 set fallback_rails 0
 set fallback_stacks 0
 set bare_rails 0
+set piece_stacks 0
 set longest_jog 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -89,6 +91,13 @@ foreach net_name {VDD VSS} {
   if {![llength $straps] || ![llength $rails]} {
     utl::error FLW 932 "$net_name has [llength $straps] TopMetal1 straps and [llength $rails] rails"
   }
+  # strap length by column, since a strap may be drawn in several boxes
+  set column_length [dict create]
+  foreach strap $straps {
+    lassign $strap strap_x0 strap_x1 strap_y0 strap_y1
+    dict incr column_length $strap_x0 [expr {$strap_y1 - $strap_y0}]
+  }
+  set full_strap [tcl::mathfunc::max {*}[dict values $column_length]]
   set swire [odb::dbSWire_create $net ROUTED]
   set half [um [expr {$array_width / 2}]]
   foreach rail $rails {
@@ -99,6 +108,7 @@ foreach net_name {VDD VSS} {
     # places on this rail by parity
     set own {}
     set other {}
+    set pieces {}
     foreach strap $straps {
       lassign $strap strap_x0 strap_x1 strap_y0 strap_y1
       set x [expr {($strap_x0 + $strap_x1) / 2}]
@@ -106,6 +116,9 @@ foreach net_name {VDD VSS} {
         continue
       }
       set pair [expr {($strap_x0 - $first_pair) / $strap_pitch}]
+      if {[dict get $column_length $strap_x0] < 0.99 * $full_strap} {
+        lappend pieces $x
+      }
       if {($pair + $rail_index) % 2 == 0} {
         lappend own $x
       } else {
@@ -120,6 +133,12 @@ foreach net_name {VDD VSS} {
         incr fallback_stacks [llength $other]
       } else {
         incr bare_rails
+      }
+    }
+    foreach x $pieces {
+      if {$x ni $places} {
+        lappend places $x
+        incr piece_stacks
       }
     }
 
@@ -146,7 +165,7 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 933 [format "rail stacks: %d, longest Metal4 jog %.2f um" $stacks [expr {$longest_jog / double($dbu)}]]
-utl::info FLW 943 "rails fed at every strap they reach, their parity reaching none: $fallback_rails, with $fallback_stacks stacks; rails with no stack: $bare_rails"
+utl::info FLW 943 "rails fed at every strap they reach, their parity reaching none: $fallback_rails, with $fallback_stacks stacks; rails with no stack: $bare_rails; stacks added on straps cut short: $piece_stacks"
 if {$longest_jog > [um 0.84]} {
   utl::error FLW 934 "a rail stack jogs more than 0.84 um"
 }
