@@ -287,6 +287,17 @@ own-checks-bad: $(OWN_BAD)
 picture:
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(FLOW_BUILD)/results/ihp-sg13g2/tarboro_cfp/eco/6_final.gds --out runs/routed.png
 
+# Metal5 usage per gcell after a first global route of the clock-tree database, at two threads
+CONGESTION_DIR ?= $(FLOW_BUILD)/congestion
+CONGESTION_PICTURE ?= $(CONGESTION_DIR)/metal5.png
+.PHONY: congestion-picture
+congestion-picture:
+	mkdir -p $(CONGESTION_DIR)
+	rm -f $(CONGESTION_DIR)/metal5.txt
+	CONGESTION_TABLE=$(CONGESTION_DIR)/metal5.txt $(ORFS) NUM_CORES=2 WORK_HOME=$(CONGESTION_DIR) RESULTS_DIR=$(RESULTS) \
+		RUN_SCRIPT=$(ROOT)/scripts/congestion_picture.tcl RUN_LOG_NAME_STEM=congestion_picture run
+	$(PYTHON_EXE) scripts/congestion_picture.py --table $(CONGESTION_DIR)/metal5.txt --out $(CONGESTION_PICTURE)
+
 # ECO on the routed block in a variant of its own, then that variant's final report and GDS
 include $(ROOT)/flow/eco/eco.mk
 include $(ROOT)/flow/views/views.mk

@@ -156,7 +156,7 @@ The fence alone does not work (``runs/floorplan-2.rst``). With only the estimato
 Metal5 budget
 ~~~~~~~~~~~~~
 
-Metal5 is the only horizontal layer over the macros and the upper one of two in the bands. Its tracks lie every 0.42 um from the core origin, and one in four is reserved for the chip. Each TopMetal1 strap's rail stacks land on Metal5 in a free group of three tracks. With a stack at every rail of its net, every 7.56 um, a strap blocked three tracks in 18 and a VSS and VDD pair six, so a wire that runs straight across a pair kept to 15 tracks in 36, the pattern's period. The grid now lands each strap pair's stacks on alternate rails of its net, staggered between neighbouring pairs (Power grid), so a pair blocks 6 tracks in 36 and a straight wire finds 21 (20.94 counted across closing-2's 36 strap pairs, ``runs/stagger-1.rst``). The rails stop where a macro cuts the rows, so the table counts each band's tracks one by one on eco-3's placed grid, from macro edge to macro edge, for the stacks at every rail. Over the macros the SRAM straps take one free group in three. The pairs stand every 75.6 um, VSS at x = 22.58 + 75.6 k and VDD 4.4 um east of it, so one pair falls in every tenth or eleventh gcell column of the global router (7.2 um).
+Metal5 is the only horizontal layer over the macros and the upper one of two in the bands. Its tracks lie every 0.42 um from the core origin, and one in four is reserved for the chip. Each TopMetal1 strap's rail stacks land on Metal5 in a free group of three tracks. With a stack at every rail of its net, every 7.56 um, a strap blocked three tracks in 18 and a VSS and VDD pair six, so a wire that runs straight across a pair kept to 15 tracks in 36, the pattern's period. The grid now lands each strap pair's stacks on alternate rails of its net, staggered between neighbouring pairs (Power grid), so a pair blocks 6 tracks in 36 and a wire straight across it finds 21 (20.94 counted across closing-2's 36 strap pairs, ``runs/stagger-1.rst``). The rails stop where a macro cuts the rows, so the table counts each band's tracks one by one on eco-3's placed grid, from macro edge to macro edge, for the stacks at every rail. Over the macros the SRAM straps take one free group in three. The pairs stand every 75.6 um, VSS at x = 22.58 + 75.6 k and VDD 4.4 um east of it, so one pair falls in every tenth or eleventh gcell column of the global router (7.2 um).
 
 The clock trunk and its arms take one Metal5 track each where they run east-west, about ten in all, since the trunk has no wide rule. What is left is for the band's own signals and for nets that cross the macro rows.
 
@@ -173,7 +173,7 @@ The clock trunk and its arms take one Metal5 track each where they run east-west
    pixel memory row    191.34       456     114       231            231             0      52           89
    ==================  ===========  ======  ========  =============  ==============  =====  ===========  ==========
 
-The last column of the table is the count for stacks at every rail; the staggered grid leaves about 21/15 of it. Peak demand is the most Metal5 routes that global routing puts across one gcell column of the band. In route-1 every band's peak stands above what a straight wire finds across a strap pair, and every one of the 131 gcells that its congestion report lists lies on a strap pair: x = 1080 um (86 of them, at the inner column's west edge in all three bands), 1231, 1382, 1685, 1836 and 2138 um. The router leaves one or two routes a gcell to the detailed router's jogs there. A floorplan that meets the aim keeps each band's peak below its free tracks across a pair, less the clock: 339, 294 and 345 routes in the south, middle and north bands, 143 and 231 over the memory rows.
+The column of free tracks across a strap pair counts stacks at every rail. Staggered, a wire across one pair finds about 21/15 of it in the lane and middle bands, but a wire straight across two neighbouring pairs still finds 15 in 36, since the two pairs together block the same groups as the stacks at every rail, so a long run changes track between pairs. The memory rows have no rails, and their figures do not change. Peak demand is the most Metal5 routes that global routing puts across one gcell column of the band. In route-1 every band's peak stands above what a straight wire finds across a strap pair, and every one of the 131 gcells that its congestion report lists lies on a strap pair: x = 1080 um (86 of them, at the inner column's west edge in all three bands), 1231, 1382, 1685, 1836 and 2138 um. The router leaves one or two routes a gcell to the detailed router's jogs there. A floorplan that meets the aim keeps each band's peak below its free tracks across a pair, less the clock: 339, 294 and 345 routes in the south, middle and north bands, 143 and 231 over the memory rows.
 
 .. table:: Pins
 

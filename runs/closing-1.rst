@@ -71,7 +71,7 @@ repeated sign-off to the picosecond in eco-3.
 The routed database before the ECO was 0.26 ns from the kit's extraction in the flow's own report, against 1.0 ns
 on route-1, and the ECO started 0.377 ns short where eco-3 started 2.904 ns short. No rebuffer cell was left in
 the flow's routed netlist, against chains of 24 and 46 on eco-3's round 1. Global routing ended its first pass
-with 128 gcells over capacity (105 on Metal5), against 153 on route-1; the incremental route after the repair
+with 128 tracks of overflow (105 on Metal5), against 153 on route-1; the incremental route after the repair
 prints no total.
 
 The project's own checks

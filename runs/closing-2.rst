@@ -46,7 +46,7 @@ run without ``--record``, into ``build/signoff_plain``, gives SIGNOFF PASS with 
    ===========  =========  ==============================================
 
 The stages up to the ECO gave closing-1's figures again: placed slack -0.291 ns (TNS -4.060 ns), the routed
-block at -0.377 ns on the kit's extraction, and 128 gcells over capacity on the first pass of global routing
+block at -0.377 ns on the kit's extraction, and 128 tracks of overflow on the first pass of global routing
 (105 on Metal5). They ran faster than in closing-1, which had helper runs beside it.
 
 Round 2 and the pixel memory's read data
@@ -123,7 +123,7 @@ Timing by stage
    shift   fast      +6.403        +0.069       +0.002
    ======  ========  ============  ===========  ============
 
-Global routing ended its first pass with 128 gcells over capacity (105 on Metal5), as in closing-1, and every
+Global routing ended its first pass with 128 tracks of overflow (105 on Metal5), as in closing-1, and every
 detailed route ended at 0 violations.
 
 The project's own checks

@@ -69,7 +69,7 @@ added 14 capture pads on the perfusion unit's leaves, and round 3 found nothing 
 left 432 markers, whose 205 signal nets the second pass routed again to 0, with 7 rule a runs on 6 nets left.
 The third pass cleared them with 610 trunk nets and 3,089 signal nets held. Two nets then broke the antenna
 ratio, and the finishing session's repair put 9 diodes on them. Global routing before the ECO still ended its
-first pass with 128 gcells over capacity (105 on Metal5), as in closing-2.
+first pass with 128 tracks of overflow (105 on Metal5), as in closing-2.
 
 Figures
 -------
@@ -96,7 +96,7 @@ Figures
    rule a: exceptions, trunk nets            524, 606                0, 616
    rule b: exceptions, padded cells          0, 10,099               0, 10,099
    rule c: shapes, reserved tracks           0, 1,023                0, 1,023
-   global route, first pass                  128 gcells over         128 gcells over
+   global route, first pass                  128 tracks over         128 tracks over
    ========================================  ======================  ======================
 
 Scan shift (9 chains, 8,541 flops, each at its place), the four-state reset simulation, utilization (0.506,

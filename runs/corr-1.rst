@@ -180,7 +180,7 @@ Unchecked and open
 - No detailed route, extraction or sign-off ran on this flow; the aim of 0.2 ns at the routed database is not
   shown. The comparison stands at global route against route-1's extraction.
 - The move list was tested on one database outside the flow; no run has gone through the tree with it.
-- Global routing left 148 gcells over capacity in its first pass (153 in route-1), which the floorplan work is
+- Global routing left 148 tracks of overflow in its first pass (153 in route-1), which the floorplan work is
   to remove; the incremental reroute after the repair printed no total (``GRT-0704`` on the layer adjustment).
 - The RC was fitted on eco-3 and route-1, both of this floorplan; a new floorplan needs the fit again
   (``build/corr/layer_estimates.tcl``, ``fit.py``).

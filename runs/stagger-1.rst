@@ -1,7 +1,7 @@
 stagger-1: staggered rail stacks, a global-route trial for review row T1
 ========================================================================
 
-closing-2 ends its first global route with 128 gcells over capacity, 105 of them on Metal5. Row T1 of the Design
+closing-2 ends its first global route with 128 tracks of overflow, 105 of them on Metal5. Row T1 of the Design
 review (Review findings) traces this to the rail stacks. Every rail of each net has a stack under each TopMetal1
 strap, and each stack's 1.00-um Metal5 pad fills a free track group, so a straight Metal5 wire across a strap
 pair finds 15 free tracks in 36. On closing-2's clock-tree database the count across the 36 strap pairs, beside

@@ -36,7 +36,7 @@ The first global route ends without overflow, and neither it nor the reroute aft
    Figure                                   closing-2           stagger-2
    =======================================  ==================  ==================
    threads                                  12                  3
-   first global route, gcells over          128 (105 Metal5)    0
+   first global route, tracks over          128 (105 Metal5)    0
    reroute after repair                     congestion warned   no warning
    WNS / TNS before repair (ns)             -1.43 / -73.43      -1.50 / -30.45
    WNS / TNS after repair (ns)              -0.44 / -8.67       -0.46 / -6.91
