@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, and a second review of the plan followed. A third review, of the bands, the estimator fence, the Metal5 budget, the clock budget and the power grid, was given only the requirements and the plan (rows T1 to T10). Each row gives the failing case that was shown, its severity, the fix now in the design, and the test or run that covers it. The outcome column names the run that last exercised the row. The bench rows were last run in mutants-2, on the frozen RTL.
+The plan was reviewed before design work against the requirements, and a second review of the plan followed. A third review, of the bands, the estimator fence, the Metal5 budget, the clock budget and the power grid, was given only the requirements and the plan (rows T1 to T10). A fourth, of the staggered rail stacks that replaced the stacks at every rail, was given the same (rows G1 to G6); row G7 was found by the first build with them. Each row gives the failing case that was shown, its severity, the fix now in the design, and the test or run that covers it. The outcome column names the run that last exercised the row. The bench rows were last run in mutants-2, on the frozen RTL.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -142,9 +142,9 @@ The plan was reviewed before design work against the requirements, and a second 
    * - T1
      - high
      - A straight Metal5 wire across a TopMetal1 strap pair finds 15 free tracks in 36, and route-1's busiest column in each band needs more (south 372 against 339, middle 344 against 294, north 376 against 345).
-     - Open. Landing each strap's stacks on alternate rails of its net, staggered between neighbouring pairs, blocks 6 tracks in 36 rather than 12. It doubles each stack's current, so the rows grow from 9 to 18 cuts (stagger-1, an estimate). Not yet in the flow.
+     - Each strap's stacks land on alternate rails of its net, staggered between neighbouring pairs, so a pair blocks 6 tracks in 36 rather than 12. Each stack feeds twice the rail, so its rows have 18 cuts rather than 9 (``flow/power/rail_stacks.tcl``).
      - global-route overflow per layer
-     - 128 gcells over on closing-2's first pass; 0 with staggered stacks on the same placement (stagger-1) and in the flow to global routing (stagger-2), open
+     - pass (release-1.0: 0 on the first pass; closing-2 and closing-3: 128 tracks, 105 on Metal5)
    * - T2
      - high
      - The floorplan relies on two fences that the flow cannot build; with the estimator fenced alone global routing ended 4,927 tracks over capacity.
@@ -199,3 +199,45 @@ The plan was reviewed before design work against the requirements, and a second 
      - No fault: every pulse has 256 depths, and a short pulse marks the ensemble bad.
      - bench ``+case=stream_errors``
      - pass (bench-2)
+   * - G1
+     - high
+     - Where a rail's last strap has the other parity, its last stack feeds up to 228 um (x = 855.3 and 859.7 on rails ending at 1008 um, 2594.1 and 2598.5 at the east edge). At the worst stack's density that is 1.10 to 1.13 of the 18-cut limit.
+     - None in the grid. The worst stack's density is the estimator's, and these stacks lie away from it. From closing-3's cell powers at the default activity they carry at most 0.080 mA, a tenth of that activity's worst stack.
+     - ``make current-density``, every stack at the workload
+     - measured, not passed: the worst stack is 0.749 of the limit (release-1.0, interior, VDD at x = 1540.08), but the current-density check does not complete on the 18-cut rows
+   * - G2
+     - low
+     - The bottom rail's stacks round their jog downwards and land 0.84 um below the core, so their TopVia1 reaches the strap only through its own TopMetal1 enclosure.
+     - None. The grid's connectivity is checked for both nets as soon as it is drawn (``flow/power/post_grid.tcl``).
+     - ``check_power_grid`` at the floorplan and in the final report, sign-off's IR check
+     - pass (release-1.0: both nets connected at the floorplan and in the final report)
+   * - G3
+     - medium
+     - Two neighbouring strap pairs together block the same Metal5 groups as the stacks at every rail, so a wire straight across both still finds 15 tracks in 36.
+     - The plan's Metal5 budget says so. A long run changes track between pairs, which global routing allows.
+     - global-route overflow, detailed-route violations
+     - pass (release-1.0: 0 global-route overflow on every layer, 0 detailed-route violations)
+   * - G4
+     - medium
+     - With the estimator fence the middle band's Metal5 peak (498) stays above its free tracks across one staggered pair (408).
+     - None. The flow builds no fence (T2), and the plan keeps the fenced figures as an aim.
+     - global route of a fenced floorplan, not run
+     - open, no fence
+   * - G5
+     - low
+     - The 8.55-um Metal4 bars widen each pair's Metal4 blockage from 19 to 28 tracks, and the 100-um channel's pair feeds every rail.
+     - None while global routing stays within capacity on Metal2 and Metal4.
+     - global-route overflow per layer
+     - pass (release-1.0: 0 global-route overflow on every layer, 0 detailed-route violations)
+   * - G6
+     - low
+     - In one row in four both rails of a pair carry a stack, overlapping by 4.05 um, so a cell there cannot leave on Metal2 across either rail.
+     - None while pin access holds.
+     - detailed-route violations
+     - pass (release-1.0: 0 detailed-route violations)
+   * - G7
+     - high
+     - The east edge's TopMetal1 straps are cut into five pieces by the macros. With stacks at every rail the rails tied them to the rest of the grid. Staggered, the south and north VDD pieces and their 16 short rails were left unconnected (PSM-0069 in the final report of release-1.0's first build).
+     - Every rail that reaches a strap piece takes a stack there whatever its parity (10 stacks), and the connectivity check runs right after the grid is drawn; on the first build's floorplan it fails for both nets.
+     - ``check_power_grid`` at the floorplan and in the final report
+     - pass (release-1.0: both nets connected at the floorplan and in the final report)

@@ -187,7 +187,7 @@ def read_currents(path, dbu, wires, vias, layers):
     pins are returned apart for a second pass."""
     links = {}
     pending = []
-    via_links = collections.Counter()
+    via_current = collections.Counter()
     with open(path) as currents:
         header = currents.readline().strip()
         if header != HEADER:
@@ -218,6 +218,20 @@ def read_currents(path, dbu, wires, vias, layers):
                                 across = box[3] - box[1] if y0 == y1 else box[2] - box[0]
                             if width is None or across < width:
                                 width, kind = across, box[4]
+                # Links inside a long via row's own pads, judged across the via's outline, a little kind to
+                # the narrower pad
+                if width is None and (x0 == x1 or y0 == y1):
+                    for (via_net, bottom, top), by_bucket in vias.items():
+                        if via_net != net or lower not in (bottom, top):
+                            continue
+                        for box in by_bucket.get((x0 // BUCKET, y0 // BUCKET), ()):
+                            if inside(box, x0, y0) and inside(box, x1, y1):
+                                if x0 == x1 and y0 == y1:
+                                    across = min(box[2] - box[0], box[3] - box[1])
+                                else:
+                                    across = box[3] - box[1] if y0 == y1 else box[2] - box[0]
+                                if width is None or across < width:
+                                    width, kind = across, "via pad"
                 if width is None:
                     pending.append((lower, x0, y0, x1, y1, milliamps))
                     continue
@@ -237,11 +251,8 @@ def read_currents(path, dbu, wires, vias, layers):
                 if not candidates:
                     raise ValueError(f"{path}:{number}: no via of the database within reach of {line.strip()}")
                 box = min(candidates, key=lambda box: (box[6], min(distance(box, x0, y0), distance(box, x1, y1))))
-                via_links[(lower, upper)] += 1
-                layer, cuts, area = box[4], box[5], box[6] / dbu / dbu
-                density = milliamps / area
-                size = f"{cuts} cuts"
-                kind = "via"
+                via_current[((lower, upper), box)] += milliamps
+                continue
             if layers[layer]["limit"] is None:
                 raise ValueError(f"{layer} has no DCCURRENTDENSITY in {arguments.lef}")
             ratio = density / layers[layer]["limit"]
@@ -250,13 +261,28 @@ def read_currents(path, dbu, wires, vias, layers):
             entry["kinds"][kind] += 1
             if entry["worst"] is None or ratio > entry["worst"][0]:
                 entry["worst"] = (ratio, milliamps, size, density, (x0 / dbu, y0 / dbu))
-    # The solver joins a small multi-cut via as one link; links per cut would be read as whole vias.
+    # The solver joins a small multi-cut via as one link and splits a long row into several, so a via's
+    # links are summed and judged over its whole cut area.
+    via_links = collections.Counter()
+    for (pair, box), milliamps in via_current.items():
+        via_links[pair] += 1
+        layer, cuts, area = box[4], box[5], box[6] / dbu / dbu
+        if layers[layer]["limit"] is None:
+            raise ValueError(f"{layer} has no DCCURRENTDENSITY in {arguments.lef}")
+        density = milliamps / area
+        ratio = density / layers[layer]["limit"]
+        entry = links.setdefault(layer, {"count": 0, "worst": None, "kinds": collections.Counter()})
+        entry["count"] += 1
+        entry["kinds"]["via"] += 1
+        if entry["worst"] is None or ratio > entry["worst"][0]:
+            entry["worst"] = (ratio, milliamps, f"{cuts} cuts", density,
+                              ((box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu))
     for (via_net, lower, upper), by_bucket in vias.items():
         if via_net != net:
             continue
         in_database = len({box for bucket in by_bucket.values() for box in bucket})
         if via_links[(lower, upper)] != in_database:
-            raise ValueError(f"{path}: {via_links[(lower, upper)]} links between {lower} and {upper}, "
+            raise ValueError(f"{path}: links on {via_links[(lower, upper)]} vias between {lower} and {upper}, "
                              f"{in_database} vias in the database")
     missing = {layer for (wire_net, layer), by_bucket in wires.items() if wire_net == net and by_bucket} - set(links)
     if missing:
@@ -503,7 +529,7 @@ try:
         kinds = collections.Counter()
         for layer in links:
             kinds.update(links[layer]["kinds"])
-        emit(f"links: {kinds['wire']} on grid wires, {kinds['macro pin']} on SRAM supply pins, {kinds['via']} vias; "
+        emit(f"links: {kinds['wire']} on grid wires, {kinds['via pad']} in via rows' pads, {kinds['macro pin']} on SRAM supply pins, {kinds['via']} vias; "
              f"{pin_count} in cell supply pins, not judged (largest {pin_largest:.4f} mA"
              + (f", {margin[4]:.4f} at the default activity)" if margin else ")"))
         emit()
