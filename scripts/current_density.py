@@ -209,15 +209,16 @@ def read_currents(path, dbu, wires, vias, layers):
             if lower == upper:
                 width = None
                 kind = None
-                if x0 == x1 or y0 == y1:
-                    for box in wires[(net, lower)].get((x0 // BUCKET, y0 // BUCKET), ()):
-                        if inside(box, x0, y0) and inside(box, x1, y1):
-                            if x0 == x1 and y0 == y1:
-                                across = min(box[2] - box[0], box[3] - box[1])
-                            else:
-                                across = box[3] - box[1] if y0 == y1 else box[2] - box[0]
-                            if width is None or across < width:
-                                width, kind = across, box[4]
+                # The solver also joins a stack's Via3 and Via4 nodes across its Metal4 bar on a slant; such a
+                # link is judged across the bar's narrow side.
+                for box in wires[(net, lower)].get((x0 // BUCKET, y0 // BUCKET), ()):
+                    if inside(box, x0, y0) and inside(box, x1, y1):
+                        if x0 == x1 and y0 == y1 or x0 != x1 and y0 != y1:
+                            across = min(box[2] - box[0], box[3] - box[1])
+                        else:
+                            across = box[3] - box[1] if y0 == y1 else box[2] - box[0]
+                        if width is None or across < width:
+                            width, kind = across, box[4]
                 # Links inside a long via row's own pads, judged across the via's outline, a little kind to
                 # the narrower pad
                 if width is None and (x0 == x1 or y0 == y1):
