@@ -328,7 +328,7 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
      - 0
      - all checks pass but record (excepted endpoints 17,294 against 17,288), renewed by --record (SIGNOFF PASS), --release PASS (30 checks); own: all pass, rule a 0, skew 0.512 ns slow
 
-   * - release-1.0 (first build)
+   * - release-1.0-rc1 (first build)
      - bench-2's fixes
      - clean clone of 63e7c5e (staggered stacks), stopped in the final report on unconnected VDD strap pieces at the east edge
      - -0.46 (flow's estimate)
@@ -338,7 +338,7 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
      - 0
      - PSM-0069; fixed at 1535260 (review row G7)
 
-   * - release-1.0
+   * - release-1.0-rc1
      - bench-2's fixes
      - clean clone of 1535260, make signoff at 12 threads end to end, then --record and --release
      - +0.063
@@ -346,6 +346,6 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
      - +0.065
      - 0 (first pass)
      - 0
-     - all checks pass but record (wire length, excepted endpoints), renewed by --record (SIGNOFF PASS); own: all pass but current density, which could not complete its measurement (Via1 0.749)
+     - all checks pass but record (wire length, excepted endpoints), renewed by --record (SIGNOFF PASS); own: all pass but current density, which could not complete its measurement (Via1 0.749); passes with 1a2ee64's script
 
-Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors), ``mutants-2.rst`` (survivors answered, coverage), ``grt-1.rst`` (stock tree, memory-row overflow), ``cts-2.rst`` (the trunk), ``route-1.rst`` (routing of the trunk tree), ``signoff-1.rst`` (whole sign-off run on route-1), ``eco-1.rst`` (the ECO stage), ``eco-2.rst`` (ECO rounds a session each), ``signoff-2.rst`` (whole sign-off run on the ECO's database, own checks), ``eco-3.rst`` (rebuild and three ECO rounds), ``grid-1.rst`` (denser straps for the rail current), ``signoff-3.rst`` (whole sign-off run on eco-3, own checks), ``bench-2.rst`` (ARM against a line error, three lanes, internal checks), ``mutants-3.rst`` (internal checks against the power-only survivors), ``corr-1.rst`` (RC fit and repair on the global routes), ``floorplan-2.rst`` (estimator fence, Metal5 budget), ``clock-3.rst`` (insertion by part, trunk hanging), ``rulea-1.rst`` (trunk routing on Metal4 and Metal5), ``rulea-2.rst`` (the trunk route's violations, signal nets routed again), ``rulea-3.rst`` (the exceptions' trunk nets routed again, signal nets held), ``cdens-1.rst`` and ``cdens-2.rst`` (current density at the workload, via limits per cut area), ``views-1.rst`` (hand-off views), ``closing-1.rst`` (the closing run), ``closing-2.rst`` (the closing run with a third ECO round), ``trunk-1.rst`` (the trunk passes as a stage), ``stagger-1.rst`` (staggered rail stacks at global routing), ``stagger-2.rst`` (the flow with staggered stacks to global routing), ``closing-3.rst`` (the closing run with the trunk passes), ``release-1.0.rst`` (the release run from a clean checkout, staggered rail stacks).
+Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors), ``mutants-2.rst`` (survivors answered, coverage), ``grt-1.rst`` (stock tree, memory-row overflow), ``cts-2.rst`` (the trunk), ``route-1.rst`` (routing of the trunk tree), ``signoff-1.rst`` (whole sign-off run on route-1), ``eco-1.rst`` (the ECO stage), ``eco-2.rst`` (ECO rounds a session each), ``signoff-2.rst`` (whole sign-off run on the ECO's database, own checks), ``eco-3.rst`` (rebuild and three ECO rounds), ``grid-1.rst`` (denser straps for the rail current), ``signoff-3.rst`` (whole sign-off run on eco-3, own checks), ``bench-2.rst`` (ARM against a line error, three lanes, internal checks), ``mutants-3.rst`` (internal checks against the power-only survivors), ``corr-1.rst`` (RC fit and repair on the global routes), ``floorplan-2.rst`` (estimator fence, Metal5 budget), ``clock-3.rst`` (insertion by part, trunk hanging), ``rulea-1.rst`` (trunk routing on Metal4 and Metal5), ``rulea-2.rst`` (the trunk route's violations, signal nets routed again), ``rulea-3.rst`` (the exceptions' trunk nets routed again, signal nets held), ``cdens-1.rst`` and ``cdens-2.rst`` (current density at the workload, via limits per cut area), ``views-1.rst`` (hand-off views), ``closing-1.rst`` (the closing run), ``closing-2.rst`` (the closing run with a third ECO round), ``trunk-1.rst`` (the trunk passes as a stage), ``stagger-1.rst`` (staggered rail stacks at global routing), ``stagger-2.rst`` (the flow with staggered stacks to global routing), ``closing-3.rst`` (the closing run with the trunk passes), ``release-1.0-rc1.rst`` (the first release build from a clean checkout, staggered rail stacks), ``release-1.0.rst`` (the release run).

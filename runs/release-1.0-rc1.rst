@@ -1,5 +1,5 @@
-release-1.0: the whole block from a clean checkout, staggered rail stacks
-=========================================================================
+release-1.0-rc1: the whole block from a clean checkout, staggered rail stacks
+=============================================================================
 
 A fresh clone of commit ``1535260`` with ``build/`` empty ran ``make signoff`` at 12 threads, from synthesis to
 sign-off, the project's own checks and the views, with no stage rerun or stopped. Against closing-3 it carries
@@ -66,13 +66,15 @@ violations, and no net broke the antenna ratio.
    :width: 480
    :alt: Metal5 usage per gcell at closing-2's first global route, overflow in black on the strap pairs
 
-.. image:: metal5_stagger-2.png
+.. image:: metal5_release-1.0-rc1.png
    :width: 480
-   :alt: Metal5 usage per gcell at stagger-2's first global route, no overflow
+   :alt: Metal5 usage per gcell at this run's first global route, no overflow
 
-The pictures are ``make congestion-picture`` on closing-2's and stagger-2's clock-tree databases (two threads).
-closing-2's 105 Metal5 tracks of overflow lie in 96 gcells, all on strap pairs. stagger-2 ran the same flow as
-this run at 3 threads; the picture was not made on this run's database.
+The pictures are ``make congestion-picture`` on closing-2's and this run's clock-tree databases (two threads).
+closing-2's 105 Metal5 tracks of overflow lie in 96 gcells, all on strap pairs. On this run's database the
+picture's own global route gives 0 gcells over on Metal5 (``Metal5: 379 x 238 gcells, 0 over capacity by 0
+tracks in all``). The densest Metal5 lies in the bands between the macro rows and west of them, at or under
+capacity.
 
 Figures
 -------
@@ -80,7 +82,7 @@ Figures
 .. table:: Sign-off and the project's checks (closing-3 for comparison)
 
    ========================================  ======================  ======================
-   Figure                                    closing-3               release-1.0
+   Figure                                    closing-3               rc1
    ========================================  ======================  ======================
    setup slack, func slow / typ / fast (ns)  +0.050 / +2.291 /       +0.063 / +2.503 /
                                              +3.179                  +3.332
@@ -115,8 +117,15 @@ several links (19,218 Via3 links for 3,203 VDD vias), where the script took one 
 a via's links over its whole cut area and judges the links inside the via rows' pads (16,015 a net) against the
 via's outline. Run again on this database it measures the figures above, but 6,406 VDD and 3,268 VSS links, two
 per VDD stack, still match no wire, via or cell pin, so the check still fails and stays in ``signoff/pending``.
-The script's bad inputs were not run again after the change. The worst VDD stack, at (1540.08, 967.68), carries
-0.195 mA, 0.749 of the 18-cut limit; it lies inside its rail, not at a rail end of review row G1.
+The worst VDD stack, at (1540.08, 967.68), carries 0.195 mA, 0.749 of the 18-cut limit; it lies inside its rail,
+not at a rail end of review row G1.
+
+The unmatched links were Metal4 links on a slant, from a stack's Via3 nodes at the rail's centre to its Via4 nodes
+0.33 um off it, across the stack's Metal4 bar. From ``1a2ee64`` the script judges such a link across the narrow
+side of the wire that holds both its ends (0.95 um for the bar). Run on this database with that script, the check
+passes with the figures above and Metal4 at 0.022 (0.042 mA across a bar), and each of its four bad inputs fails
+for its own reason (Metal1 and Via1 limits cut to a tenth, a table in place of the single value, the currents
+scaled). release-1.0 is the clean rebuild with that script.
 
 Not clean, not checked
 ----------------------
@@ -127,4 +136,4 @@ Not clean, not checked
   66 s and 702 s).
 - The kit's DRC ran on the whole grid only as sign-off's main deck; the 18-cut rows were checked with the kit's
   rules by themselves on five windows only (``runs/stagger-1.rst``).
-- The current-density check does not complete on the 18-cut rows (above).
+- The current-density check did not complete on the 18-cut rows in this build (above).
