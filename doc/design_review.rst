@@ -144,7 +144,7 @@ The plan was reviewed before design work against the requirements, and a second 
      - A straight Metal5 wire across a TopMetal1 strap pair finds 15 free tracks in 36, and route-1's busiest column in each band needs more (south 372 against 339, middle 344 against 294, north 376 against 345).
      - Each strap's stacks land on alternate rails of its net, staggered between neighbouring pairs, so a pair blocks 6 tracks in 36 rather than 12. Each stack feeds twice the rail, so its rows have 18 cuts rather than 9 (``flow/power/rail_stacks.tcl``).
      - global-route overflow per layer
-     - pass (release-1.0-rc1: 0 on the first pass; closing-2 and closing-3: 128 tracks, 105 on Metal5)
+     - pass (release-1.0: 0 on the first pass; closing-2 and closing-3: 128 tracks, 105 on Metal5)
    * - T2
      - high
      - The floorplan relies on two fences that the flow cannot build; with the estimator fenced alone global routing ended 4,927 tracks over capacity.
@@ -204,19 +204,19 @@ The plan was reviewed before design work against the requirements, and a second 
      - Where a rail's last strap has the other parity, its last stack feeds up to 228 um (x = 855.3 and 859.7 on rails ending at 1008 um, 2594.1 and 2598.5 at the east edge). At the worst stack's density that is 1.10 to 1.13 of the 18-cut limit.
      - None in the grid. The worst stack's density is the estimator's, and these stacks lie away from it. From closing-3's cell powers at the default activity they carry at most 0.080 mA, a tenth of that activity's worst stack.
      - ``make current-density``, every stack at the workload
-     - pass on release-1.0-rc1's database with the check of ``1a2ee64``: the worst stack is 0.749 of the limit, interior (VDD at x = 1540.08), so the rail-end stacks are below it
+     - pass (release-1.0: the worst stack is 0.749 of the limit, interior, VDD at x = 1540.08, so the rail-end stacks are below it)
    * - G2
      - low
      - The bottom rail's stacks round their jog downwards and land 0.84 um below the core, so their TopVia1 reaches the strap only through its own TopMetal1 enclosure.
      - None. The grid's connectivity is checked for both nets as soon as it is drawn (``flow/power/post_grid.tcl``).
      - ``check_power_grid`` at the floorplan and in the final report, sign-off's IR check
-     - pass (release-1.0-rc1: both nets connected at the floorplan and in the final report)
+     - pass (release-1.0: both nets connected at the floorplan and in the final report)
    * - G3
      - medium
      - Two neighbouring strap pairs together block the same Metal5 groups as the stacks at every rail, so a wire straight across both still finds 15 tracks in 36.
      - The plan's Metal5 budget says so. A long run changes track between pairs, which global routing allows.
      - global-route overflow, detailed-route violations
-     - pass (release-1.0-rc1: 0 global-route overflow on every layer, 0 detailed-route violations)
+     - pass (release-1.0: 0 global-route overflow on every layer, 0 detailed-route violations)
    * - G4
      - medium
      - With the estimator fence the middle band's Metal5 peak (498) stays above its free tracks across one staggered pair (408).
@@ -228,16 +228,16 @@ The plan was reviewed before design work against the requirements, and a second 
      - The 8.55-um Metal4 bars widen each pair's Metal4 blockage from 19 to 28 tracks, and the 100-um channel's pair feeds every rail.
      - None while global routing stays within capacity on Metal2 and Metal4.
      - global-route overflow per layer
-     - pass (release-1.0-rc1: 0 global-route overflow on every layer, 0 detailed-route violations)
+     - pass (release-1.0: 0 global-route overflow on every layer, 0 detailed-route violations)
    * - G6
      - low
      - In one row in four both rails of a pair carry a stack, overlapping by 4.05 um, so a cell there cannot leave on Metal2 across either rail.
      - None while pin access holds.
      - detailed-route violations
-     - pass (release-1.0-rc1: 0 detailed-route violations)
+     - pass (release-1.0: 0 detailed-route violations)
    * - G7
      - high
-     - The east edge's TopMetal1 straps are cut into five pieces by the macros. With stacks at every rail the rails tied them to the rest of the grid. Staggered, the south and north VDD pieces and their 16 short rails were left unconnected (PSM-0069 in the final report of release-1.0-rc1's first build).
+     - The east edge's TopMetal1 straps are cut into five pieces by the macros. With stacks at every rail the rails tied them to the rest of the grid. Staggered, the south and north VDD pieces and their 16 short rails were left unconnected (PSM-0069 in the final report of release-1.0-rc1's first build, from ``63e7c5e``).
      - Every rail that reaches a strap piece takes a stack there whatever its parity (10 stacks), and the connectivity check runs right after the grid is drawn; on the first build's floorplan it fails for both nets.
      - ``check_power_grid`` at the floorplan and in the final report
-     - pass (release-1.0-rc1: both nets connected at the floorplan and in the final report)
+     - pass (release-1.0: both nets connected at the floorplan and in the final report)

@@ -1,7 +1,7 @@
 Tarboro-CFP integration
 =======================
 
-Tarboro-CFP is taken into the chip as a hard macro of 2729.76 x 1719.90 um on IHP SG13G2, with its ten SRAMs inside. Its ports, registers and reset behaviour are specified in the interface specification (``interface.rst``), and its build in the plan (``plan.rst``). This page gives what the chip needs to place, route, power, clock and time the block. Figures name the run that made them. They come from release-1.0-rc1 (the layout, its sign-off and its views), except where views-1, the first run of the views target on eco-3's database, is named for a comparison that was not repeated.
+Tarboro-CFP is taken into the chip as a hard macro of 2729.76 x 1719.90 um on IHP SG13G2, with its ten SRAMs inside. Its ports, registers and reset behaviour are specified in the interface specification (``interface.rst``), and its build in the plan (``plan.rst``). This page gives what the chip needs to place, route, power, clock and time the block. Figures name the run that made them. They come from release-1.0 (the layout, its sign-off and its views), except where views-1, the first run of the views target on eco-3's database, is named for a comparison that was not repeated.
 
 Views
 -----
@@ -31,7 +31,7 @@ Views
    * - ``tarboro_cfp_CORNER.spef``
      - parasitics at sign-off's RC corners: capacitance times 1.12 for ``slow``, nominal for ``typ``, times 0.88 for ``fast``
 
-The SPEF files are the kit's extraction of the final database, run again after the trunk passes. In release-1.0-rc1 the slow corner's file equals sign-off's extraction line for line, apart from the header lines; the typical and fast files were not compared. They name instances and nets with their slashes, under the ``|`` divider, as ``tarboro_cfp_logic.v`` does. Read back in OpenROAD with the kit's LEF and the slow Liberty, ``tarboro_cfp_logic.v`` and ``tarboro_cfp_slow.spef`` timed mode ``func`` to the sign-off slack, +0.120 ns setup and +0.057 ns hold. Every driver was annotated except the outputs of 674 clock-tree load cells, which drive nothing, and the two unread address bits (views-1, on eco-3's views; not repeated on release-1.0-rc1's).
+The SPEF files are the kit's extraction of the final database, run again after the trunk passes. In release-1.0 the slow corner's file equals sign-off's extraction line for line, apart from the header lines; the typical and fast files were not compared. They name instances and nets with their slashes, under the ``|`` divider, as ``tarboro_cfp_logic.v`` does. Read back in OpenROAD with the kit's LEF and the slow Liberty, ``tarboro_cfp_logic.v`` and ``tarboro_cfp_slow.spef`` timed mode ``func`` to the sign-off slack, +0.120 ns setup and +0.057 ns hold. Every driver was annotated except the outputs of 674 clock-tree load cells, which drive nothing, and the two unread address bits (views-1, on eco-3's views; not repeated on release-1.0's).
 
 Placement
 ---------
@@ -257,14 +257,14 @@ Timing
 
 The timing models were written by ``write_timing_model`` in one OpenROAD session for each mode and corner, from the routed database and the corner's SPEF, with the sign-off constraints less their ``set_driving_cell`` lines. With a driving cell on the clock port the tool would count it into every arc. The clock's path inside the block is part of each model, from the clock port on. The scan flops' checks do not depend on ``scan_en``, so the models of the two modes differ by less than 0.01 ns except at ``rst_n`` and ``apb_rst_n``, which reach the registers directly in mode ``shift`` because ``test_mode`` bypasses the synchronizers there. The Liberty of the standard cells is the flow's, as sign-off reads it. The SRAMs have no view at -40 C, so their -55 C view stands for the fast corner, as in sign-off.
 
-The boundary constraints keep everything of the sign-off constraints except the reference pins. Each input or output delay is moved by the reference register's late clock arrival for ``-max`` and its early one for ``-min``, which is how the timer applies a reference pin. When the block was timed with a boundary file in place of the sign-off constraints, the worst setup and hold slack of every constrained port (598 figures) stayed within 0.1 ps of its sign-off value. This was compared for mode ``func`` at all three corners and for mode ``shift`` at the slow and fast corners, not at the typical one (views-1, on eco-3's views; not repeated on release-1.0-rc1's).
+The boundary constraints keep everything of the sign-off constraints except the reference pins. Each input or output delay is moved by the reference register's late clock arrival for ``-max`` and its early one for ``-min``, which is how the timer applies a reference pin. When the block was timed with a boundary file in place of the sign-off constraints, the worst setup and hold slack of every constrained port (598 figures) stayed within 0.1 ps of its sign-off value. This was compared for mode ``func`` at all three corners and for mode ``shift`` at the slow and fast corners, not at the typical one (views-1, on eco-3's views; not repeated on release-1.0's).
 
 Clocks
 ------
 
 ``clk`` enters at x = 20.16 um on the south edge (Metal2) and ``apb_clk`` at y = 844.62 um on the east edge (Metal3). The two clocks are asynchronous, and the block times their crossings itself. Insertion is the latest rising arrival at a register or SRAM clock pin, and skew the spread of those arrivals, without derates.
 
-.. table:: Clock insertion and skew (release-1.0-rc1)
+.. table:: Clock insertion and skew (release-1.0)
 
    =======  =====================  ==========  ==========  ============================  ============
    Corner   ``clk`` insertion      ``clk``     ``clk``     ``apb_clk`` insertion         ``apb_clk``
@@ -275,7 +275,7 @@ Clocks
    fast     1.302                  0.261       1.152       0.231                         0.025
    =======  =====================  ==========  ==========  ============================  ============
 
-The figures are ``scripts/clock_skew.tcl``'s on release-1.0-rc1's database; the means are over all ``clk`` sinks. The specification's limits are 3.0 ns of insertion and 0.6 ns of skew at every corner.
+The figures are ``scripts/clock_skew.tcl``'s on release-1.0's database; the means are over all ``clk`` sinks. The specification's limits are 3.0 ns of insertion and 0.6 ns of skew at every corner.
 
 The chip's tree must deliver ``clk`` to the block's pin earlier than to the chip's own registers that exchange data with the block, by the block's mean insertion (2.436 ns at the slow corner). The port budgets count from that mean, so any difference between the chip's registers and it comes out of the budgets. The models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from which a tree builder that reads them can balance the pin. The same applies to ``apb_clk`` with its 0.5 ns. The block's insertion falls from slow to fast by 1.44 ns, so a chip tree of similar cells and wire tracks it best.
 
@@ -300,7 +300,7 @@ Scan
 
 Every flip-flop of the block is a scan flop, on one of nine chains. Chains never mix clocks.
 
-.. table:: Scan chains (release-1.0-rc1)
+.. table:: Scan chains (release-1.0)
 
    =======  ================  =================  ===========  ================
    Chains   In                Out                Clock        Length
@@ -309,14 +309,14 @@ Every flip-flop of the block is a scan flop, on one of nine chains. Chains never
    8        ``scan_in[8]``    ``scan_out[8]``    ``apb_clk``  133 flops
    =======  ================  =================  ===========  ================
 
-In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz and every scan port has a budget of 20 ns against its chain's clock (``tarboro_cfp_shift_*``). In function ``scan_en`` and ``test_mode`` must be held at 0. The shift check flushed every chain in a simulation without delays and checked every flop at its place in the stitch step's order (release-1.0-rc1), so chain order and connectivity are shown and shift hold is shown only by the timing of mode ``shift``.
+In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz and every scan port has a budget of 20 ns against its chain's clock (``tarboro_cfp_shift_*``). In function ``scan_en`` and ``test_mode`` must be held at 0. The shift check flushed every chain in a simulation without delays and checked every flop at its place in the stitch step's order (release-1.0), so chain order and connectivity are shown and shift hold is shown only by the timing of mode ``shift``.
 
 Power
 -----
 
 The supplies are ``VDD`` and ``VSS``, each with 41 pin shapes on TopMetal1, 2.20 um wide and running north to south. Each has 36 straps over the full core height every 75.6 um, the ``VSS`` strap 4.4 um west of its ``VDD`` strap, and five shorter straps near the east edge. TopMetal2 carries nothing of the block. The chip's grid feeds the block by TopMetal2 stripes running east to west over it, joined to each TopMetal1 strap by TopVia2 where they cross, as a macro grid of connections only. Every strap of a supply must be reached, because the drop below was computed with all of them fed.
 
-.. table:: Power (release-1.0-rc1)
+.. table:: Power (release-1.0)
 
    ==============================  ==========================  ========================
    Figure                          Measured                    Specification
@@ -335,7 +335,7 @@ Reserved Metal5 tracks
 
 The chip routes beamformer-to-host nets over the block on Metal5. The block's Metal5 track grid has the LEF pitch of 0.42 um from the core origin at y = 11.34 um, and tracks 0, 4, 8 and so on of it are the chip's. In the block's coordinates they lie at y = 1.26 + 1.68 k um, k = 0 to 1022, 1023 tracks across the full width of the die. A wire on one must be of minimum width (0.20 um) and centred on the track.
 
-The abstract's Metal5 obstruction is a band of 1.00 um between each two reserved tracks, which leaves 0.24 um to a minimum-width wire on the track, the wide-wire spacing that a router applies to the band. The block's own Metal5 shapes keep at least 0.21 um to such a wire, and the straps, which are 1.00 um wide at most, keep 0.24 um (compliance rule c, 0 exceptions in release-1.0-rc1). Signal wires of the block on the tracks next to a reserved one reach 0.02 um beyond the band, at 0.22 um from the reserved wire, which the narrow-wire spacing allows. The abstract leaves that sliver out. ``scripts/abstract_tracks.py`` reads the abstract and passes only when every reserved track over the block is free of obstruction by this spacing and TopMetal2 has no obstruction. It passed on release-1.0-rc1's abstract (1023 of 1023 tracks free) and failed, as it must, on the abstract of a copy of the block with a Metal5 shape on track 0 (``make views-bad``).
+The abstract's Metal5 obstruction is a band of 1.00 um between each two reserved tracks, which leaves 0.24 um to a minimum-width wire on the track, the wide-wire spacing that a router applies to the band. The block's own Metal5 shapes keep at least 0.21 um to such a wire, and the straps, which are 1.00 um wide at most, keep 0.24 um (compliance rule c, 0 exceptions in release-1.0). Signal wires of the block on the tracks next to a reserved one reach 0.02 um beyond the band, at 0.22 um from the reserved wire, which the narrow-wire spacing allows. The abstract leaves that sliver out. ``scripts/abstract_tracks.py`` reads the abstract and passes only when every reserved track over the block is free of obstruction by this spacing and TopMetal2 has no obstruction. It passed on release-1.0's abstract (1023 of 1023 tracks free) and failed, as it must, on the abstract of a copy of the block with a Metal5 shape on track 0 (``make views-bad``).
 
 .. table:: Layers over the block
 
@@ -353,11 +353,11 @@ What was not checked
 
 The following rest on an estimate or on a check that was not made.
 
-- DRC ran the kit's main deck only (590 rules, no marker). The deck's extra rules were left out, as at release, and density was not checked (release-1.0-rc1).
-- The SRAMs are black boxes to DRC and LVS. Their layout is the kit's, merged into the GDS but not checked inside (release-1.0-rc1).
-- Equivalence was compared with ``scan_en`` and ``test_mode`` at 0, without ``scan_out``. In release-1.0-rc1's sign-off run and its ``--record`` run every compare point was proved, but closing-2 and closing-3's ``--record`` run left 14 of 28,647 on 20,000 random cycles rather than a proof, so the proof does not always finish.
-- Power is taken at the typical corner only, on the SRAMs' typical Liberty, and from an activity run without cell delays, so glitch power is left out (release-1.0-rc1).
-- The drop of 0.175% on VDD and 0.112% on VSS is static, with ideal supplies at the block's pins, and the SRAMs enter it as the abstracts that the layout database holds, without their inner grids (release-1.0-rc1).
+- DRC ran the kit's main deck only (590 rules, no marker). The deck's extra rules were left out, as at release, and density was not checked (release-1.0).
+- The SRAMs are black boxes to DRC and LVS. Their layout is the kit's, merged into the GDS but not checked inside (release-1.0).
+- Equivalence was compared with ``scan_en`` and ``test_mode`` at 0, without ``scan_out``. In release-1.0 the final netlist was proved equal to the synthesized one at every compare point, but its match with the RTL left 14 of 28,647 compare points (in the estimator's ``meta_q``) on 20,000 random cycles rather than a proof, in both the sign-off run and the ``--release`` run.
+- Power is taken at the typical corner only, on the SRAMs' typical Liberty, and from an activity run without cell delays, so glitch power is left out (release-1.0).
+- The drop of 0.175% on VDD and 0.112% on VSS is static, with ideal supplies at the block's pins, and the SRAMs enter it as the abstracts that the layout database holds, without their inner grids (release-1.0).
 - SRAM timing in every model and sign-off rests on the kit's Liberty. At the fast corner it is the -55 C view beside cells at -40 C.
 - The abstract has no antenna values, like any abstract OpenROAD writes. Nets across the block's edge can then break the antenna rule in the chip's GDS while the router's check passes, so the chip should place a diode beside each input of the block and each gate that the block drives.
 - DC current density was judged at the sustained workload's activity, from sign-off's IR currents. At the timer's default activity the rail stacks' Via1 cuts would carry several times their limit, so a use of the block at a much higher activity than the workload needs the figure again.

@@ -217,7 +217,7 @@ The block's own Metal5 track grid has the LEF pitch of 0.42 um from the core ori
 
 The rail-stack pitch along a rail is twice the TopMetal1 strap pitch of its net, 151.2 um. Each strap pair feeds the rails of one parity, counted by row from the core origin, and its neighbours feed the others; a rail that its own parity cannot reach, where a macro or the core edge cuts it short, takes a stack at every strap that it reaches. Stacks at every rail, at 75.6 um, left a straight Metal5 wire 15 free tracks in 36 across a strap pair, and closing-2's first global route ended 128 gcells over capacity, 105 on Metal5, all at strap pairs. Staggered, the same placement ended at none (``runs/stagger-1.rst``). A rail is 0.44 um wide, so at the LEF's 1 mA/um it carries at most 0.44 mA. If the cells on both sides of a rail draw i per micron of rail and the stacks stand P apart, the rail carries i x P / 2 when the two stacks split the load evenly, and at most i x P when one stack feeds it all. Taking the bound, P <= 0.44 mA / i.
 
-The technology LEF gives ``DCCURRENTDENSITY AVERAGE 0.4`` on Via1 to Via4 and 1.4 on TopVia1 without a unit. The LEF language states a cut layer's value in mA per square micron of cut (LEF/DEF 5.8 reference, Layer (Cut), ``DCCURRENTDENSITY``), where a routing layer's is in mA per micron of width. A 0.19-um cut (0.0361 um2) therefore carries 0.0144 mA and a 0.42-um TopVia1 cut (0.1764 um2) 0.247 mA. Via1 stands on the rail, and the 0.44-um rail holds one row of cuts, since two rows need 2 x 0.19 + 0.29 + 2 x 0.05 = 0.77 um. Each stack is therefore one row along the rail at the kit's generated pitch of 0.48 um (spacing 0.29), with the same count on Via1 to Via4. In one row a cut has two neighbours, so the row also meets ``SPACING 0.29 ADJACENTCUTS 3 WITHIN 0.311``. On eco-3 the worst stack carried 0.0861 mA at the workload, so four cuts stood at 1.49 of the limit, and nine cuts were chosen for two thirds. closing-2 and closing-3 measured 0.0967 and 0.0966 mA on nine cuts, 0.74 of the limit. A staggered stack feeds twice the rail and carries about twice the current, so it has 18 cuts on Via1 to Via3, one row of 8.35 um, and two rows of nine on Via4, so that the Metal5 pad keeps its 4.23 um. That holds the nine-cut stacks' 0.74 and not the two thirds of the first estimate; 21 cuts would restore two thirds, but their rows were neither drawn nor checked by the kit's rules. TopVia1 keeps its two cuts, at about 0.39 of its limit doubled. release-1.0-rc1 measured the worst stack at 0.195 mA, 0.749 of the limit, on VDD inside its rail, and TopVia1 at 0.394. A rail whose own parity misses its last strap leaves that rail's end to the stack before, up to 228 um (x = 855.3 on rails ending at 1008 um); such stacks measured below the worst, which is an interior one.
+The technology LEF gives ``DCCURRENTDENSITY AVERAGE 0.4`` on Via1 to Via4 and 1.4 on TopVia1 without a unit. The LEF language states a cut layer's value in mA per square micron of cut (LEF/DEF 5.8 reference, Layer (Cut), ``DCCURRENTDENSITY``), where a routing layer's is in mA per micron of width. A 0.19-um cut (0.0361 um2) therefore carries 0.0144 mA and a 0.42-um TopVia1 cut (0.1764 um2) 0.247 mA. Via1 stands on the rail, and the 0.44-um rail holds one row of cuts, since two rows need 2 x 0.19 + 0.29 + 2 x 0.05 = 0.77 um. Each stack is therefore one row along the rail at the kit's generated pitch of 0.48 um (spacing 0.29), with the same count on Via1 to Via4. In one row a cut has two neighbours, so the row also meets ``SPACING 0.29 ADJACENTCUTS 3 WITHIN 0.311``. On eco-3 the worst stack carried 0.0861 mA at the workload, so four cuts stood at 1.49 of the limit, and nine cuts were chosen for two thirds. closing-2 and closing-3 measured 0.0967 and 0.0966 mA on nine cuts, 0.74 of the limit. A staggered stack feeds twice the rail and carries about twice the current, so it has 18 cuts on Via1 to Via3, one row of 8.35 um, and two rows of nine on Via4, so that the Metal5 pad keeps its 4.23 um. That holds the nine-cut stacks' 0.74 and not the two thirds of the first estimate; 21 cuts would restore two thirds, but their rows were neither drawn nor checked by the kit's rules. TopVia1 keeps its two cuts, at about 0.39 of its limit doubled. release-1.0 measured the worst stack at 0.195 mA, 0.749 of the limit, on VDD inside its rail, and TopVia1 at 0.394. A rail whose own parity misses its last strap leaves that rail's end to the stack before, up to 228 um (x = 855.3 on rails ending at 1008 um); such stacks measured below the worst, which is an interior one.
 
 .. table:: Rail-stack cuts from the worst stack current (eco-3, ``runs/cdens-2.rst``)
 
