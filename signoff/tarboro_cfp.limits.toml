@@ -82,3 +82,8 @@ min = 60
 [[goal]]
 figure = "die_area_um2"
 max = 4694915
+
+# power at the sustained workload, typical corner, from release 1.1 on
+[[goal]]
+figure = "power_mw"
+max = 90
