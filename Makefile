@@ -229,6 +229,44 @@ compliance-bad:
 		--report $(OWN)/compliance_bad.rst
 	grep -q FAIL $(OWN)/compliance_bad.rst
 
+# power by group, clock part, register group and unit, from sign-off's power table on the final database
+SIGNOFF_POWER ?= $(ROOT)/build/signoff/tarboro_cfp/power/instances.tsv
+SIGNOFF_FIGURES ?= $(ROOT)/build/signoff/tarboro_cfp/report.json
+POWER_REPORT ?= $(OWN)/power_breakdown.rst
+POWER_BREAKDOWN = $(PYTHON_EXE) scripts/power_breakdown.py
+POWER_BAD = $(OWN)/power_breakdown_bad
+.PHONY: power-breakdown power-breakdown-bad power-compare
+
+power-breakdown:
+	mkdir -p $(dir $(POWER_REPORT))
+	$(POWER_BREAKDOWN) --power $(SIGNOFF_POWER) --figures $(SIGNOFF_FIGURES) --odb $(FINAL_DB) \
+		--report $(POWER_REPORT) --json $(basename $(POWER_REPORT)).json
+
+power-breakdown-bad:
+	mkdir -p $(POWER_BAD)
+	openroad -python -no_splash -exit -threads 2 tests/cases/power_breakdown_bad/make_bad.py --power $(SIGNOFF_POWER) \
+		--odb $(FINAL_DB) --scratch $(POWER_BAD)
+	! $(POWER_BREAKDOWN) --power $(POWER_BAD)/missing.tsv --figures $(SIGNOFF_FIGURES) --odb $(FINAL_DB) \
+		--report $(POWER_BAD)/missing.rst
+	grep -q '^FAIL missing file: .*/missing.tsv$$' $(POWER_BAD)/missing.rst
+	! $(POWER_BREAKDOWN) --power $(POWER_BAD)/unparsed.tsv --figures $(SIGNOFF_FIGURES) --odb $(FINAL_DB) \
+		--report $(POWER_BAD)/unparsed.rst
+	grep -q '^FAIL unparsed line of .*, line 2 (could not convert' $(POWER_BAD)/unparsed.rst
+	! $(POWER_BREAKDOWN) --power $(POWER_BAD)/total.tsv --figures $(SIGNOFF_FIGURES) --odb $(FINAL_DB) \
+		--report $(POWER_BAD)/total.rst
+	grep -q '^FAIL clock network differs from sign-off.s clock_power_mw: ' $(POWER_BAD)/total.rst
+	! $(POWER_BREAKDOWN) --power $(POWER_BAD)/unclassified.tsv --figures $(SIGNOFF_FIGURES) \
+		--odb $(POWER_BAD)/unclassified.odb --report $(POWER_BAD)/unclassified.rst
+	grep -q '^FAIL clock cells in no part of the clock network (1): spare_buffer_0 ' $(POWER_BAD)/unclassified.rst
+	grep -h '^FAIL' $(POWER_BAD)/*.rst
+
+# two breakdowns side by side, each the JSON that power-breakdown writes next to its report
+POWER_BEFORE ?= $(OWN)/power_before.json
+POWER_AFTER ?= $(basename $(POWER_REPORT)).json
+power-compare:
+	$(POWER_BREAKDOWN) --compare $(POWER_BEFORE) $(POWER_AFTER) --report $(OWN)/power_compare.rst \
+		--title "Power before and after"
+
 # the via-copy strip's own wire comparison, with an encoder that drops a point
 .PHONY: strip-bad
 strip-bad:
@@ -281,6 +319,18 @@ signoff: eco
 
 own-checks: $(OWN_CHECKS)
 own-checks-bad: $(OWN_BAD)
+
+# Sign-off's power check on the routed database ahead of the ECO, where each power lever is judged: a copy of
+# the configuration that names that database
+POWER_TRIAL_DB ?= $(RESULTS)/6_final.odb
+POWER_TRIAL ?= $(FLOW_BUILD)/power_trial
+.PHONY: power-trial
+power-trial:
+	mkdir -p $(POWER_TRIAL)
+	sed -e 's|^odb = .*|odb = "$(POWER_TRIAL_DB)"|' -e 's|^gds = .*|gds = "$(basename $(POWER_TRIAL_DB)).gds"|' \
+		signoff/tarboro_cfp.toml > $(POWER_TRIAL)/tarboro_cfp_trial.toml
+	grep -q '^odb = "$(POWER_TRIAL_DB)"' $(POWER_TRIAL)/tarboro_cfp_trial.toml
+	signoff run $(POWER_TRIAL)/tarboro_cfp_trial.toml --only power --out $(POWER_TRIAL)/signoff -j 4
 
 # picture of the routed block for the records
 .PHONY: picture

@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements, and a second review of the plan followed. A third review, of the bands, the estimator fence, the Metal5 budget, the clock budget and the power grid, was given only the requirements and the plan (rows T1 to T10). A fourth, of the staggered rail stacks that replaced the stacks at every rail, was given the same (rows G1 to G6); row G7 was found by the first build with them. Each row gives the failing case that was shown, its severity, the fix now in the design, and the test or run that covers it. The outcome column names the run that last exercised the row. The bench rows were last run in mutants-2, on the frozen RTL.
 
+Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 5 8 30 28 18 11
@@ -241,3 +243,69 @@ The plan was reviewed before design work against the requirements, and a second 
      - Every rail that reaches a strap piece takes a stack there whatever its parity (10 stacks), and the connectivity check runs right after the grid is drawn; on the first build's floorplan it fails for both nets.
      - ``check_power_grid`` at the floorplan and in the final report
      - pass (release-1.0: both nets connected at the floorplan and in the final report)
+   * - P1
+     - serious
+     - ``trunk.tcl`` names a group two levels above its clock gate, so sixteen FIFO entry gates or a lane's stage gates share one name. Every group is built on the last one's sinks, the last entry sits behind sixteen chains far past 3.0 ns, and the others drive 64 flops straight from the gate against a fanout limit of 8.
+     - Groups are named by their gate's ``cfp_clock_gate`` instance, and the tree builder works below each gate.
+     - ``make clock-skew`` after the tree and on the routed block, sign-off's fanout check
+     - open
+   * - P2
+     - serious
+     - The trunk script counts 0.10 ns a pad and the ECO inserts and removes pads on the same figure. A delay cell of about 0.58 ns in place of a ``buf_16`` pad turns lane 0's eight pads into 4.6 ns.
+     - Pads stay near 0.1 ns, or the stage delay, pad cell and removal guard follow from the chosen cell.
+     - ``make clock-skew`` at every corner
+     - open
+   * - P3
+     - serious
+     - A gate stuck open in front of registers that keep their own load enable changes nothing that the locked bench sees. Release 1.0's power-only mutants 90 and 108 already survive, and the bars leave one spare in the 30 and three in the 20.
+     - Registers behind a new gate load on every open edge, with no second enable. The plan counts the enables that stay power-only against the spares.
+     - sign-off's ``mutants`` check on the changed RTL
+     - open
+   * - P4
+     - minor
+     - Decaps are CORE SPACER cells, so ``remove_fillers`` in the ECO and the trunk passes deletes them, and the refill uses only the fill cells.
+     - Decaps are placed locked, clear of the padded cells' side sites.
+     - count of decaps in the final database
+     - open
+   * - P5
+     - minor
+     - Sign-off's power check extracts parasitics and stops on a database without routes.
+     - Each lever is judged on the detail-routed database before the ECO, and an own estimate is marked as one.
+     - power-1 record
+     - open
+   * - P6
+     - minor
+     - The SRAMs enable only on an access, and their idle clock energy is at most about 37 uW a macro.
+     - None. The lever is dropped.
+     - none needed
+     - closed, no change
+   * - P7
+     - minor
+     - The estimator gate check fails whenever the gate is closed with the result port empty, which becomes its normal state between sweeps, and the stream tracker expects exactly the lanes' gates plus two.
+     - Both checks are rewritten for the new gates, each with a planted mutant that it must catch.
+     - ``make internal-checks``, ``make internal-checks-bad``
+     - open
+   * - P8
+     - minor
+     - Global routing runs with ``-allow_congestion`` under a comment about a few hundred gcells of overflow that release 1.0 no longer has, so a new overflow would pass on to the detailed router unnoticed.
+     - The switch is off, so overflow after the congestion iterations stops the flow.
+     - global route of the release run
+     - open
+   * - P9
+     - minor
+     - ``SKIP_CTS_REPAIR_TIMING = 1`` stands in the flow settings without a reason.
+     - The reason is given where it is set.
+     - none needed
+     - open
+   * - P10
+     - minor
+     - The trunk passes follow the ECO's last timing repair, and nothing repairs what they cost (release-1.0: +0.065 to +0.063 ns).
+     - A stated setup margin in the last round, or repair after the passes.
+     - sign-off's setup slack against the ECO's last figure
+     - open
+   * - P11
+     - minor
+     - The lane clock gate's enable is an OR of flip-flop outputs, not one flip-flop as the plan asks.
+     - One flip-flop, or the reason against it in the plan.
+     - ``make internal-checks``
+     - open
