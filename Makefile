@@ -265,6 +265,11 @@ internal-checks-bad:
 	$(call internal_checks_bad,30,+test=resets +seed=1,read before its first write at pulse 3)
 	$(call internal_checks_bad,90,+test=resets +seed=1,lane clock open with the stream and the result port idle)
 	$(call internal_checks_bad,108,+test=resets +seed=1,lane clock open with the stream and the result port idle)
+	$(call internal_checks_bad,estimator_early,+test=resets +seed=1,estimator clock closed with 1 words in flight and no stall)
+	$(call internal_checks_bad,estimator_idle,+test=resets +seed=1,estimator clock open with 0 words in flight)
+	$(call internal_checks_bad,entry_open,+test=resets +seed=1,result FIFO entry 5 clock open without a push to it)
+	$(call internal_checks_bad,stray_gate,+test=resets +seed=1,u_stream_in.u_clock_gate.u_cell.u_gate_check: clock gate of no known unit)
+	$(call internal_checks_bad,entry_ungated,+test=resets +seed=1,clock-gate checks bound: 4 lane. 1 estimator. 1 perfusion. 15 result FIFO entry. expected 4. 1. 1 and 16)
 
 # the whole level from a clean checkout: layout, sign-off and the project's own checks (outside CI)
 OWN_CHECKS = scan-shift reset-xcheck utilization clock-skew current-density compliance internal-checks

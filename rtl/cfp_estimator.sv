@@ -1,8 +1,10 @@
 // Estimator: sweeps the lanes' sums memories after each ensemble and turns each
 // sums word into velocity, decorrelation rate and power. The sweep control runs
 // on the free clock; the arithmetic pipeline (capture, CORDIC, product,
-// divider, formatting) runs on its own gated clock, which stops under the
-// result port's registered stall so that no word already read is lost.
+// divider, formatting) runs on its own gated clock, which is open only while a
+// word is in the pipeline and stops under the result port's registered stall,
+// so that no word already read is lost. Advance, the stall as the perfusion
+// unit and the result port see it, stays high whenever the port is not full.
 module cfp_estimator #(
   parameter int NUM_LANES = 4
 ) (
@@ -15,6 +17,7 @@ module cfp_estimator #(
   input  logic [5:0]              end_line,
   input  logic                    sums_claim,
   output logic [NUM_LANES-1:0]    sweep_read,
+  output logic [NUM_LANES-1:0]    sweep_soon,
   output logic [7:0]              sweep_depth,
   input  logic [NUM_LANES*64-1:0] sweep_data,
   input  logic                    almost_full,
@@ -45,7 +48,7 @@ module cfp_estimator #(
     logic [23:0] power;
   } meta_t;
 
-  logic               pipe_enable;
+  logic               pipe_open;
   logic               pipe_clk;
   logic               data_valid;
   logic [1:0]         data_lane;
@@ -68,7 +71,8 @@ module cfp_estimator #(
   logic [13:0]        decorrelation;
 
   cfp_sweep_control #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES    (NUM_LANES),
+    .FLIGHT_EDGES (STAGES + 1)
   ) u_sweep_control (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -79,6 +83,7 @@ module cfp_estimator #(
     .sums_claim  (sums_claim),
     .almost_full (almost_full),
     .sweep_read  (sweep_read),
+    .sweep_soon  (sweep_soon),
     .sweep_depth (sweep_depth),
     .data_valid  (data_valid),
     .data_lane   (data_lane),
@@ -86,7 +91,8 @@ module cfp_estimator #(
     .data_pairs  (data_pairs),
     .data_bad    (data_bad),
     .data_line   (data_line),
-    .pipe_enable (pipe_enable),
+    .advance     (advance),
+    .pipe_open   (pipe_open),
     .busy        (sweep_busy),
     .drop_valid  (drop_valid),
     .drop_count  (drop_count)
@@ -94,12 +100,10 @@ module cfp_estimator #(
 
   cfp_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (pipe_enable),
+    .enable    (pipe_open),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
-
-  assign advance = pipe_enable;
 
   // lane read-data mux into the capture stage
   always_comb begin

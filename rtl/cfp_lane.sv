@@ -20,6 +20,7 @@ module cfp_lane (
   input  logic         lane_sums_first,
   input  logic [1:0]   lane_age,
   input  logic         sweep_read,
+  input  logic         sweep_soon,
   input  logic [7:0]   sweep_depth,
   output logic [63:0]  sweep_data
 );
@@ -84,7 +85,8 @@ module cfp_lane (
   localparam logic [19*WIDTH-1:0] POWER_OCCUPANCY = power_occupancy();
 
   logic        gated_clk;
-  logic        gate_enable;
+  logic        gate_next;
+  logic        gate_open;
   logic        sweep_pending;
 
   logic        valid_a;
@@ -133,20 +135,31 @@ module cfp_lane (
   logic [7:0]  depth_f;
   logic [3:0]  age_f;
 
-  // lane clock gate
-  assign gate_enable = lane_wake
-                     | sweep_read
-                     | sweep_pending
-                     | valid_a
-                     | valid_b
-                     | valid_c
-                     | valid_d
-                     | valid_e
-                     | valid_f;
+  // The gate opens for a cycle in which a word may reach the lane input flop,
+  // a stage holds a valid sample, or the sweep reads or captures. Each term
+  // is that condition's value one cycle ahead, so that the enable comes from
+  // one flop.
+  assign gate_next = lane_wake
+                   | sweep_soon
+                   | sweep_read
+                   | lane_valid
+                   | (valid_a & inverted_a)
+                   | valid_b
+                   | valid_c
+                   | (valid_d & sums_write_d)
+                   | valid_e;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      gate_open <= 1'b0;
+    end else begin
+      gate_open <= gate_next;
+    end
+  end
 
   cfp_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (gate_enable),
+    .enable    (gate_open),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );

@@ -1,13 +1,15 @@
 // Result FIFO with a registered valid/ready output. Estimator words enter
 // whenever the estimator pipeline advances with a word at its end; perfusion
 // words enter only while the estimator is idle and the FIFO is below its
-// almost-full level, so the estimator keeps priority.
+// almost-full level, so the estimator keeps priority. Each entry has its own
+// clock gate, open only in the cycle of a push to it.
 module cfp_result_port #(
   parameter int DEPTH = 16,
   parameter int SPARE = 3
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        estimator_write,
   input  logic [63:0] estimator_data,
   input  logic        estimator_busy,
@@ -29,6 +31,7 @@ module cfp_result_port #(
   logic                     push;
   logic                     pop;
   logic [63:0]              push_data;
+  logic [DEPTH-1:0]         entry_write;
 
   // The estimator stops writing three cycles after almost-full rises (one
   // cycle of registered stall and two of read latency ahead of its clock
@@ -39,13 +42,25 @@ module cfp_result_port #(
   assign push_data = estimator_write ? estimator_data : perfusion_data;
   assign pop = count != '0 && (!res_valid || res_ready);
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // entries, each loaded at every open edge of its own gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    assign entry_write[i] = push && write_pointer == POINTER_WIDTH'(i);
+
+    cfp_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (entry_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge reset_n) begin
+      if (!reset_n) begin
         entries[i] <= '0;
+      end else begin
+        entries[i] <= push_data;
       end
-    end else if (push) begin
-      entries[write_pointer] <= push_data;
     end
   end
 

@@ -203,15 +203,16 @@ module cfp_stream_in (
       late_inverted <= 1'b0;
       late_sums_write <= 1'b0;
       late_sums_first <= 1'b0;
-      lane_wake <= 1'b0;
     end else begin
       late_valid <= hold;
       late_inverted <= word_pulse[0];
       late_sums_write <= word_pulse[0] & (word_pulse >= 4'd3);
       late_sums_first <= word_pulse == 4'd3;
-      lane_wake <= bf_valid | hold;
     end
   end
+
+  // a word may reach the lanes in the next cycle, for their clock-gate flops
+  assign lane_wake = bf_valid | hold;
 
   always_comb begin
     lane_data = word_data;

@@ -1,9 +1,12 @@
 // Sweep of the lanes' sums memories after each ensemble, on the free clock so
 // that the start and the cut-off act during a stall. Reads go out one per
 // cycle while the registered stall is low, and the stall reaches the
-// arithmetic pipeline's clock gate two cycles later, with the read data.
+// arithmetic pipeline two cycles later, with the read data. The pipeline's
+// clock gate opens only while a word is between the capture stage and the
+// output word, and never under the stall.
 module cfp_sweep_control #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 4,
+  parameter int FLIGHT_EDGES = 33
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
@@ -21,7 +24,9 @@ module cfp_sweep_control #(
   output logic [3:0]           data_pairs,
   output logic                 data_bad,
   output logic [5:0]           data_line,
-  output logic                 pipe_enable,
+  output logic [NUM_LANES-1:0] sweep_soon,
+  output logic                 advance,
+  output logic                 pipe_open,
   output logic                 busy,
   output logic                 drop_valid,
   output logic [10:0]          drop_count
@@ -60,6 +65,8 @@ module cfp_sweep_control #(
   read_t       read_q;
   read_t       read_d1;
   read_t       read_d2;
+  logic [5:0]  flight;
+  logic [5:0]  next_flight;
 
   assign cut = sums_claim | end_valid;
   assign start = pending && delay == 4'd1 && !cut;
@@ -181,18 +188,53 @@ module cfp_sweep_control #(
   assign data_bad = read_d2.bad;
   assign data_line = read_d2.line;
 
-  // Reads stop in the cycle after almost-full; the pipeline clock stops two
-  // cycles later, so every gated edge that is skipped would only have taken
-  // a bubble, and every read is captured two cycles after it was made.
+  // A lane may be read in the next cycle. This leaves out the stall and the
+  // cut-off, which would put the result port's count on the path to the
+  // lanes' clock-gate flops; the lane clock then opens in some stalled cycles
+  // of a sweep without a read.
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_soon
+    assign sweep_soon[k] = (active || start) && lane == 2'(k);
+  end
+
+  // Reads stop in the cycle after almost-full and the pipeline stops
+  // advancing two cycles later, so every edge that is skipped would only have
+  // taken a bubble, and every read is captured two cycles after it was made.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stall <= 1'b0;
       stall_delayed <= 1'b0;
-      pipe_enable <= 1'b1;
+      advance <= 1'b1;
     end else begin
       stall <= almost_full;
       stall_delayed <= stall;
-      pipe_enable <= !stall_delayed;
+      advance <= !stall_delayed;
+    end
+  end
+
+  // Open edges still owed to the words past the capture stage: a word taken
+  // at an open edge needs FLIGHT_EDGES more, through the last stage, into the
+  // output word and out of it.
+  always_comb begin
+    next_flight = flight;
+    if (pipe_open) begin
+      if (read_d2.valid) begin
+        next_flight = 6'(FLIGHT_EDGES);
+      end else if (flight != '0) begin
+        next_flight = flight - 6'd1;
+      end
+    end
+  end
+
+  // The gate opens in the cycle of the capture edge of a read word, two
+  // cycles after its read strobe, and stays open until the word has left the
+  // output stage; it is shut in every stalled cycle.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      flight <= '0;
+      pipe_open <= 1'b0;
+    end else begin
+      flight <= next_flight;
+      pipe_open <= !stall_delayed && (read_d1.valid || next_flight != '0);
     end
   end
 

@@ -68,6 +68,7 @@ module tarboro_cfp #(
 
   // sweep
   logic [NUM_LANES-1:0]    sweep_read;
+  logic [NUM_LANES-1:0]    sweep_soon;
   logic [7:0]              sweep_depth;
   logic [NUM_LANES*64-1:0] sweep_data;
 
@@ -139,6 +140,7 @@ module tarboro_cfp #(
       .lane_sums_first (lane_sums_first),
       .lane_age        (lane_age),
       .sweep_read      (sweep_read[k]),
+      .sweep_soon      (sweep_soon[k]),
       .sweep_depth     (sweep_depth),
       .sweep_data      (sweep_data[k*64 +: 64])
     );
@@ -156,6 +158,7 @@ module tarboro_cfp #(
     .end_line    (end_line),
     .sums_claim  (sums_claim),
     .sweep_read  (sweep_read),
+    .sweep_soon  (sweep_soon),
     .sweep_depth (sweep_depth),
     .sweep_data  (sweep_data),
     .almost_full (almost_full),
@@ -198,6 +201,7 @@ module tarboro_cfp #(
   cfp_result_port u_result_port (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .estimator_write (word_valid && advance),
     .estimator_data  (word_data),
     .estimator_busy  (estimator_busy),

@@ -1,4 +1,5 @@
-// Clock-gate enables of the lanes, the estimator and the perfusion unit, bound to every clock-gate cell
+// Clock-gate enables of the lanes, the estimator, the perfusion unit and the result FIFO, bound to every
+// clock-gate cell
 `timescale 1ns/1ps
 
 module cfp_gate_check (
@@ -10,6 +11,7 @@ module cfp_gate_check (
     UNIT_LANE,
     UNIT_ESTIMATOR,
     UNIT_PERFUSION,
+    UNIT_ENTRY,
     UNIT_UNKNOWN
   } unit_t;
 
@@ -18,11 +20,9 @@ module cfp_gate_check (
   localparam int LANE_QUIET_CYCLES = 128;
   localparam int LANE_EMPTY_CYCLES = 32;
 
-  // The estimator's gate stops only on the registered stall, three edges after almost-full.
-  localparam int ESTIMATOR_EMPTY_CYCLES = 4;
-
   string path;
   unit_t unit;
+  int    entry;
 
   function automatic int find(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -33,22 +33,44 @@ module cfp_gate_check (
     return -1;
   endfunction
 
+  // unit from the instance path, and the entry number of a result FIFO gate
   initial begin
     path = $sformatf("%m");
-    if (find(path, "u_lane") >= 0) begin
+    entry = -1;
+    if (find(path, "u_lane.u_clock_gate") >= 0) begin
       unit = UNIT_LANE;
-    end else if (find(path, "u_estimator") >= 0) begin
+    end else if (find(path, "u_estimator.u_clock_gate") >= 0) begin
       unit = UNIT_ESTIMATOR;
-    end else if (find(path, "u_perfusion") >= 0) begin
+    end else if (find(path, "u_perfusion.u_clock_gate") >= 0) begin
       unit = UNIT_PERFUSION;
+    end else if (find(path, "u_result_port.g_entry[") >= 0) begin
+      unit = UNIT_ENTRY;
+      entry = path.substr(find(path, "g_entry[") + 8, path.len() - 1).atoi();
     end else begin
       unit = UNIT_UNKNOWN;
     end
     #1;
-    tarboro_cfp_tb.u_tracker.gate_checks_bound++;
+    case (unit)
+      UNIT_LANE: begin
+        tarboro_cfp_tb.u_tracker.lane_gates_bound++;
+      end
+      UNIT_ESTIMATOR: begin
+        tarboro_cfp_tb.u_tracker.estimator_gates_bound++;
+      end
+      UNIT_PERFUSION: begin
+        tarboro_cfp_tb.u_tracker.perfusion_gates_bound++;
+      end
+      UNIT_ENTRY: begin
+        tarboro_cfp_tb.u_tracker.entry_gates_bound++;
+      end
+      default: begin
+        tarboro_cfp_tb.fail($sformatf("%s: clock gate of no known unit", path));
+      end
+    endcase
   end
 
-  always @(posedge CLK) begin
+  // Enables are judged in the middle of the cycle, when the tracker's model of the cycle is complete.
+  always @(negedge CLK) begin
     if (tarboro_cfp_tb.judging && tarboro_cfp_tb.rst_n && tarboro_cfp_tb.u_tracker.released_cycles > 16) begin
       case (unit)
         UNIT_LANE: begin
@@ -58,8 +80,14 @@ module cfp_gate_check (
           end
         end
         UNIT_ESTIMATOR: begin
-          if (!GATE && tarboro_cfp_tb.u_tracker.empty_cycles >= ESTIMATOR_EMPTY_CYCLES) begin
-            tarboro_cfp_tb.fail($sformatf("%s: estimator clock stopped with the result port empty", path));
+          if (!GATE && tarboro_cfp_tb.u_tracker.estimator_due) begin
+            tarboro_cfp_tb.fail($sformatf("%s: estimator clock closed with %0d words in flight and no stall", path,
+                                          tarboro_cfp_tb.u_tracker.words_in_flight));
+          end
+          if (GATE && !tarboro_cfp_tb.u_tracker.estimator_due) begin
+            tarboro_cfp_tb.fail($sformatf("%s: estimator clock open with %0d words in flight, stall %0b", path,
+                                          tarboro_cfp_tb.u_tracker.words_in_flight,
+                                          tarboro_cfp_tb.u_tracker.stalled));
           end
         end
         UNIT_PERFUSION: begin
@@ -67,8 +95,15 @@ module cfp_gate_check (
             tarboro_cfp_tb.fail($sformatf("%s: perfusion clock open with no ARM since the core reset", path));
           end
         end
+        UNIT_ENTRY: begin
+          if (GATE && !tarboro_cfp_tb.u_tracker.entry_due(entry)) begin
+            tarboro_cfp_tb.fail($sformatf("%s: result FIFO entry %0d clock open without a push to it", path, entry));
+          end
+          if (!GATE && tarboro_cfp_tb.u_tracker.entry_due(entry)) begin
+            tarboro_cfp_tb.fail($sformatf("%s: result FIFO entry %0d clock closed at a push to it", path, entry));
+          end
+        end
         default: begin
-          tarboro_cfp_tb.fail($sformatf("%s: clock gate of no known unit", path));
         end
       endcase
     end

@@ -47,12 +47,34 @@ module cfp_stream_tracker (
   realtime     arm_write_time;
   realtime     core_reset_start;
   int          sums_checks_bound;
-  int          gate_checks_bound;
+  int          lane_gates_bound;
+  int          estimator_gates_bound;
+  int          perfusion_gates_bound;
+  int          entry_gates_bound;
+
+  // estimator words and result FIFO pushes, from the strobes between the units
+  localparam int FIFO_DEPTH = 16;
+
+  bit          read_previous;
+  int          words_in_flight;
+  bit [2:0]    almost_full_history;
+  bit          stalled;
+  bit          estimator_due;
+  int          write_index;
 
   initial begin
     core_reset_start = 0.0;
     sums_checks_bound = 0;
-    gate_checks_bound = 0;
+    lane_gates_bound = 0;
+    estimator_gates_bound = 0;
+    perfusion_gates_bound = 0;
+    entry_gates_bound = 0;
+    read_previous = 1'b0;
+    words_in_flight = 0;
+    almost_full_history = '0;
+    stalled = 1'b0;
+    estimator_due = 1'b0;
+    write_index = 0;
     arm_write_time = -1.0;
     settings_time = 0.0;
     written_enable = 1'b0;
@@ -70,10 +92,47 @@ module cfp_stream_tracker (
       word_pulse[d] = -1;
     end
     #10;
-    if (sums_checks_bound != lanes || gate_checks_bound != lanes + 2) begin
-      tarboro_cfp_tb.fail($sformatf("%0d sums-memory checks and %0d clock-gate checks bound, expected %0d and %0d",
-                                    sums_checks_bound, gate_checks_bound, lanes, lanes + 2));
+    if (sums_checks_bound != lanes) begin
+      tarboro_cfp_tb.fail($sformatf("%0d sums-memory checks bound, expected %0d", sums_checks_bound, lanes));
     end
+    if (lane_gates_bound != lanes || estimator_gates_bound != 1 || perfusion_gates_bound != 1
+        || entry_gates_bound != FIFO_DEPTH) begin
+      tarboro_cfp_tb.fail($sformatf("clock-gate checks bound: %0d lane, %0d estimator, %0d perfusion, %0d result FIFO entry, expected %0d, 1, 1 and %0d",
+                                    lane_gates_bound, estimator_gates_bound, perfusion_gates_bound, entry_gates_bound,
+                                    lanes, FIFO_DEPTH));
+    end
+  end
+
+  function automatic bit estimator_write();
+    return tarboro_cfp_tb.dut.word_valid && tarboro_cfp_tb.dut.advance;
+  endfunction
+
+  function automatic bit push();
+    return estimator_write() || (tarboro_cfp_tb.dut.perfusion_valid && tarboro_cfp_tb.dut.perfusion_ready);
+  endfunction
+
+  // the result FIFO entry that a push in this cycle writes
+  function automatic bit entry_due(input int entry);
+    return push() && write_index == entry;
+  endfunction
+
+  // A word read from a sums memory reaches the estimator's capture stage two cycles after the read strobe and
+  // leaves the estimator in the cycle of its write to the result port. The stall reaches the estimator three
+  // cycles after almost-full.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_previous = 1'b0;
+      words_in_flight = 0;
+      almost_full_history = '0;
+      write_index = 0;
+    end else begin
+      words_in_flight = words_in_flight + int'(read_previous) - int'(estimator_write());
+      read_previous = |tarboro_cfp_tb.dut.sweep_read;
+      almost_full_history = {almost_full_history[1:0], tarboro_cfp_tb.dut.almost_full};
+      write_index = (write_index + int'(push())) % FIFO_DEPTH;
+    end
+    stalled = almost_full_history[2];
+    estimator_due = words_in_flight > 0 && !stalled;
   end
 
   always @(negedge rst_n) begin

@@ -58,6 +58,14 @@ else
   exit 1
 fi
 
+# ACTIVITY=1 builds the gate and register-group monitors in place of the checks
+checks=(tb/cfp_stream_tracker.sv tb/cfp_sums_check.sv tb/cfp_gate_check.sv)
+binds=tb/cfp_internal_checks.sv
+if [ -n "${ACTIVITY:-}" ]; then
+  checks=(tb/cfp_gate_activity.sv tb/cfp_group_activity.sv)
+  binds=tb/cfp_activity.sv
+fi
+
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 # RTL names another folder with the design's files, for a planted change
 if [ -n "${RTL:-}" ]; then
@@ -66,7 +74,7 @@ fi
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir "$out/obj" --cc --main --exe --prefix Vbench \
     --top-module tarboro_cfp_tb -o bench --x-initial unique --x-assign unique -Itb $rtl \
-    tb/cfp_stream_tracker.sv tb/cfp_sums_check.sv tb/cfp_gate_check.sv "$bench" tb/cfp_internal_checks.sv \
+    "${checks[@]}" "$bench" "$binds" \
     "${libraries[@]}" \
     > "$out/build.log" 2>&1 || ! make -s -C "$out/obj" -f Vbench.mk -j 3 OPT_FAST=-O1 >> "$out/build.log" 2>&1; then
   echo "FAIL build, see $out/build.log"
