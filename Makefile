@@ -267,9 +267,13 @@ internal-checks-bad:
 	$(call internal_checks_bad,108,+test=resets +seed=1,lane clock open with the stream and the result port idle)
 	$(call internal_checks_bad,estimator_early,+test=resets +seed=1,estimator clock closed with 1 words in flight and no stall)
 	$(call internal_checks_bad,estimator_idle,+test=resets +seed=1,estimator clock open with 0 words in flight)
+	$(call internal_checks_bad,products_open,+test=resets +seed=1,g_lane.2..u_lane.u_products_clock_gate.u_cell.u_gate_check: lane clock open with the stream and the result port idle)
+	$(call internal_checks_bad,readout_open,+test=resets +seed=1,read-out clock open outside the drain and the read-out)
+	$(call internal_checks_bad,accumulator_open,+test=resets +seed=1,accumulator clock open 8 edges after the last estimator word)
+	$(call internal_checks_bad,capture_open,+test=resets +seed=1,pixel capture clock open with no pixel read in the cycle before)
 	$(call internal_checks_bad,entry_open,+test=resets +seed=1,result FIFO entry 5 clock open without a push to it)
 	$(call internal_checks_bad,stray_gate,+test=resets +seed=1,u_stream_in.u_clock_gate.u_cell.u_gate_check: clock gate of no known unit)
-	$(call internal_checks_bad,entry_ungated,+test=resets +seed=1,clock-gate checks bound: 4 lane. 1 estimator. 1 perfusion. 15 result FIFO entry. expected 4. 1. 1 and 16)
+	$(call internal_checks_bad,entry_ungated,+test=resets +seed=1,clock-gate checks bound: 16 lane. 1 estimator. 4 perfusion. 15 result FIFO entry. expected 16. 1. 4 and 16)
 
 # the whole level from a clean checkout: layout, sign-off and the project's own checks (outside CI)
 OWN_CHECKS = scan-shift reset-xcheck utilization clock-skew current-density compliance internal-checks

@@ -6,6 +6,9 @@
 // (carry-save products) and A+5 (full-precision sums), and the rounded word is
 // written at A+6. Accepted samples are at least two cycles apart and arrive
 // aligned so that memory reads fall on one clock phase and writes on the other.
+// The lane clock runs the memories, the valid bits and the narrow stages; the
+// read capture, the products and the sums each have a gate of their own, open
+// only for the edge that loads them.
 module cfp_lane (
   input  logic         clk,
   input  logic         reset_n,
@@ -87,6 +90,12 @@ module cfp_lane (
   logic        gated_clk;
   logic        gate_next;
   logic        gate_open;
+  logic        capture_clk;
+  logic        capture_open;
+  logic        products_clk;
+  logic        products_open;
+  logic        sums_clk;
+  logic        sums_open;
   logic        sweep_pending;
 
   logic        valid_a;
@@ -162,6 +171,43 @@ module cfp_lane (
     .enable    (gate_open),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
+  );
+
+  // Stage gates, each enable one cycle ahead of the edge it opens: the read
+  // capture at A+2 of an inverted sample and after a sweep read, the products
+  // at A+4 and the early squares at A+3 of pulse 3, the sums at A+5. A
+  // closed lane clock has every valid bit low, so the terms hold then too.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_open <= 1'b0;
+      products_open <= 1'b0;
+      sums_open <= 1'b0;
+    end else begin
+      capture_open <= (valid_a & inverted_a) | sweep_read;
+      products_open <= (valid_c & sums_write_b) | (valid_b & sums_first_b);
+      sums_open <= valid_d & sums_write_d;
+    end
+  end
+
+  cfp_clock_gate u_capture_clock_gate (
+    .clk       (clk),
+    .enable    (capture_open),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  cfp_clock_gate u_products_clock_gate (
+    .clk       (clk),
+    .enable    (products_open),
+    .scan_en   (scan_en),
+    .gated_clk (products_clk)
+  );
+
+  cfp_clock_gate u_sums_clock_gate (
+    .clk       (clk),
+    .enable    (sums_open),
+    .scan_en   (scan_en),
+    .gated_clk (sums_clk)
   );
 
   // lane input flop, loaded at every open edge
@@ -250,7 +296,7 @@ module cfp_lane (
     .read_data  (sums_read_data)
   );
 
-  // read data straight into flops, edge A+2; a read holds until the next one
+  // read data straight into flops, edge A+2, held until the next capture
   logic [63:0] state_captured;
   logic [63:0] sums_captured;
 
@@ -258,11 +304,17 @@ module cfp_lane (
     if (!reset_n) begin
       valid_c <= 1'b0;
       sweep_pending <= 1'b0;
-      state_captured <= '0;
-      sums_captured <= '0;
     end else begin
       valid_c <= valid_b;
       sweep_pending <= sweep_read;
+    end
+  end
+
+  always_ff @(posedge capture_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state_captured <= '0;
+      sums_captured <= '0;
+    end else begin
       state_captured <= state_read_data;
       sums_captured <= sums_read_data;
     end
@@ -514,6 +566,13 @@ module cfp_lane (
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       valid_e <= 1'b0;
+    end else begin
+      valid_e <= valid_d & sums_write_d;
+    end
+  end
+
+  always_ff @(posedge products_clk or negedge reset_n) begin
+    if (!reset_n) begin
       power_sum <= '0;
       power_carry <= '0;
       real_sum <= '0;
@@ -521,7 +580,6 @@ module cfp_lane (
       imag_sum <= '0;
       imag_carry <= '0;
     end else begin
-      valid_e <= valid_d & sums_write_d;
       power_sum <= power_tree_sum;
       power_carry <= power_tree_carry;
       real_sum <= real_tree_sum;
@@ -553,6 +611,13 @@ module cfp_lane (
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       valid_f <= 1'b0;
+    end else begin
+      valid_f <= valid_e;
+    end
+  end
+
+  always_ff @(posedge sums_clk or negedge reset_n) begin
+    if (!reset_n) begin
       new_power <= '0;
       new_real <= '0;
       new_imag <= '0;
@@ -560,7 +625,6 @@ module cfp_lane (
       depth_f <= '0;
       age_f <= '0;
     end else begin
-      valid_f <= valid_e;
       new_power <= next_power;
       new_real <= next_real;
       new_imag <= next_imag;

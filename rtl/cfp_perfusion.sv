@@ -2,7 +2,8 @@
 // words, sums pixel powers into S0 and U per pixel over F frames, then reads
 // every pixel out with its replenishment fit. Control runs on the free clock;
 // the accumulation, read-out and pixel memories run on the unit's gated
-// clock, and in acquisition the accumulation steps with the estimator.
+// clock, and in acquisition the accumulation steps with the estimator. The
+// read-out runs on a gate of its own, open in the drain and read-out states.
 module cfp_perfusion #(
   parameter int NUM_LANES = 4
 ) (
@@ -248,6 +249,7 @@ module cfp_perfusion #(
   ) u_accumulator (
     .clk              (unit_clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .step             (step),
     .item_valid       (accumulate && !arm),
     .item_lane        (item_lane),
@@ -267,10 +269,24 @@ module cfp_perfusion #(
     .busy             (accumulator_busy)
   );
 
+  // The read-out starts in the drain state and ends, or is abandoned by an
+  // ARM, in the drain or read-out state, so it takes no edge outside them.
+  logic readout_open;
+  logic readout_clk;
+
+  assign readout_open = state == DRAIN || state == READOUT;
+
+  cfp_clock_gate u_readout_clock_gate (
+    .clk       (unit_clk),
+    .enable    (readout_open),
+    .scan_en   (scan_en),
+    .gated_clk (readout_clk)
+  );
+
   cfp_perfusion_readout #(
     .NUM_LANES (NUM_LANES)
   ) u_readout (
-    .clk             (unit_clk),
+    .clk             (readout_clk),
     .reset_n         (reset_n),
     .start           (readout_start),
     .abort           (arm),
@@ -286,6 +302,26 @@ module cfp_perfusion #(
     .out_data        (out_data),
     .out_ready       (out_ready),
     .finished        (readout_finished)
+  );
+
+  // The read data of both pixel memories is captured only after a read, and
+  // the output of a memory holds until its next read.
+  logic capture_open;
+  logic capture_clk;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_open <= 1'b0;
+    end else begin
+      capture_open <= accumulator_read || readout_read;
+    end
+  end
+
+  cfp_clock_gate u_capture_clock_gate (
+    .clk       (unit_clk),
+    .enable    (capture_open),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
   );
 
   // pixel memories, selected by lane bit 0 with four lanes
@@ -313,7 +349,7 @@ module cfp_perfusion #(
     );
 
     // capture of the memory output, with no logic ahead of the flop
-    always_ff @(posedge unit_clk or negedge reset_n) begin
+    always_ff @(posedge capture_clk or negedge reset_n) begin
       if (!reset_n) begin
         pixel_data[j] <= '0;
       end else begin

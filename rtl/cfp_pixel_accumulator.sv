@@ -6,12 +6,14 @@
 // write at step s + 3, with the next update of the same memory two steps
 // after or four and more. The group add takes two steps, low half then high
 // half, which is safe because a lane's next depth comes four or more steps
-// later.
+// later. The stage registers have their own clock gate, open on a step that
+// brings an item or finds one in the stages.
 module cfp_pixel_accumulator #(
   parameter int NUM_LANES = 4
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        step,
   input  logic        item_valid,
   input  logic [1:0]  item_lane,
@@ -111,6 +113,8 @@ module cfp_pixel_accumulator #(
   logic [34:0]          u_sum_bits;
   logic [33:0]          u_carry_bits;
   logic [34:0]          new_u;
+  logic                 stage_open;
+  logic                 stage_clk;
 
   // R0 << exp, limited to 41 bits; every sum at or above 2^40 reads full scale
   assign shifted_power = 50'(item_power[18:0]) << item_power[23:19];
@@ -145,7 +149,17 @@ module cfp_pixel_accumulator #(
   assign u_carry_bits = (old_pixel[33:0] & 34'(old_pixel[63:35])) | (old_pixel[33:0] & 34'(adding.power)) | (34'(old_pixel[63:35]) & 34'(adding.power));
   assign new_u = adding.first_frame ? 35'(adding.power) : u_sum_bits + {u_carry_bits, 1'b0};
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // A step with no item and every stage empty would load only bubbles.
+  assign stage_open = step && (item_valid || busy);
+
+  cfp_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (stage_open),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge reset_n) begin
     if (!reset_n) begin
       sample <= '0;
       partial <= '0;
@@ -157,7 +171,7 @@ module cfp_pixel_accumulator #(
       for (int k = 0; k < NUM_LANES; k++) begin
         sums[k] <= '0;
       end
-    end else if (step) begin
+    end else begin
       sample.valid <= item_valid;
       sample.lane <= item_lane;
       sample.depth <= item_depth;

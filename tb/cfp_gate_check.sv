@@ -11,6 +11,9 @@ module cfp_gate_check (
     UNIT_LANE,
     UNIT_ESTIMATOR,
     UNIT_PERFUSION,
+    UNIT_ACCUMULATOR,
+    UNIT_PIXEL_CAPTURE,
+    UNIT_READOUT,
     UNIT_ENTRY,
     UNIT_UNKNOWN
   } unit_t;
@@ -20,9 +23,13 @@ module cfp_gate_check (
   localparam int LANE_QUIET_CYCLES = 128;
   localparam int LANE_EMPTY_CYCLES = 32;
 
+  // An estimator word takes the accumulator's edge of its own and seven more, through its last stage.
+  localparam int ACCUMULATOR_EDGES = 7;
+
   string path;
   unit_t unit;
   int    entry;
+  int    edges_since_word;
 
   function automatic int find(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -37,12 +44,18 @@ module cfp_gate_check (
   initial begin
     path = $sformatf("%m");
     entry = -1;
-    if (find(path, "u_lane.u_clock_gate") >= 0) begin
+    if (find(path, "u_lane.u_") >= 0) begin
       unit = UNIT_LANE;
     end else if (find(path, "u_estimator.u_clock_gate") >= 0) begin
       unit = UNIT_ESTIMATOR;
     end else if (find(path, "u_perfusion.u_clock_gate") >= 0) begin
       unit = UNIT_PERFUSION;
+    end else if (find(path, "u_perfusion.u_accumulator.u_clock_gate") >= 0) begin
+      unit = UNIT_ACCUMULATOR;
+    end else if (find(path, "u_perfusion.u_capture_clock_gate") >= 0) begin
+      unit = UNIT_PIXEL_CAPTURE;
+    end else if (find(path, "u_perfusion.u_readout_clock_gate") >= 0) begin
+      unit = UNIT_READOUT;
     end else if (find(path, "u_result_port.g_entry[") >= 0) begin
       unit = UNIT_ENTRY;
       entry = path.substr(find(path, "g_entry[") + 8, path.len() - 1).atoi();
@@ -57,7 +70,7 @@ module cfp_gate_check (
       UNIT_ESTIMATOR: begin
         tarboro_cfp_tb.u_tracker.estimator_gates_bound++;
       end
-      UNIT_PERFUSION: begin
+      UNIT_PERFUSION, UNIT_ACCUMULATOR, UNIT_PIXEL_CAPTURE, UNIT_READOUT: begin
         tarboro_cfp_tb.u_tracker.perfusion_gates_bound++;
       end
       UNIT_ENTRY: begin
@@ -69,8 +82,14 @@ module cfp_gate_check (
     endcase
   end
 
-  // Enables are judged in the middle of the cycle, when the tracker's model of the cycle is complete.
+  // Enables are judged in the middle of the cycle, when the tracker's model of the cycle is complete. A gate
+  // behind the perfusion unit's gate is judged only in cycles when that one is open.
   always @(negedge CLK) begin
+    if (!tarboro_cfp_tb.rst_n || tarboro_cfp_tb.u_tracker.estimator_write()) begin
+      edges_since_word = 0;
+    end else if (GATE) begin
+      edges_since_word++;
+    end
     if (tarboro_cfp_tb.judging && tarboro_cfp_tb.rst_n && tarboro_cfp_tb.u_tracker.released_cycles > 16) begin
       case (unit)
         UNIT_LANE: begin
@@ -93,6 +112,22 @@ module cfp_gate_check (
         UNIT_PERFUSION: begin
           if (GATE && tarboro_cfp_tb.u_tracker.arm_write_time < tarboro_cfp_tb.u_tracker.core_reset_start) begin
             tarboro_cfp_tb.fail($sformatf("%s: perfusion clock open with no ARM since the core reset", path));
+          end
+        end
+        UNIT_ACCUMULATOR: begin
+          if (GATE && edges_since_word > ACCUMULATOR_EDGES) begin
+            tarboro_cfp_tb.fail($sformatf("%s: accumulator clock open %0d edges after the last estimator word", path,
+                                          edges_since_word));
+          end
+        end
+        UNIT_PIXEL_CAPTURE: begin
+          if (GATE && !tarboro_cfp_tb.u_tracker.pixel_read_previous) begin
+            tarboro_cfp_tb.fail($sformatf("%s: pixel capture clock open with no pixel read in the cycle before", path));
+          end
+        end
+        UNIT_READOUT: begin
+          if (GATE && !tarboro_cfp_tb.dut.status_readout) begin
+            tarboro_cfp_tb.fail($sformatf("%s: read-out clock open outside the drain and the read-out", path));
           end
         end
         UNIT_ENTRY: begin

@@ -88,38 +88,20 @@ module cfp_group_activity (
     end
   end
 
-  // lane stages, edges A to A+5
+  // lane stages A to F (edges A to A+5) without their valid bits, which form a group of their own
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    wide_t  stage_before [6];
-    int     stage_bits [6];
-    longint stage_loads [6];
-    longint stage_needs [6];
-    bit     need [6];
+    wide_t  stage_before [7];
+    int     stage_bits [7];
+    longint stage_loads [7];
+    longint stage_needs [7];
+    bit     need [7];
 
     initial begin
-      for (int s = 0; s < 6; s++) begin
+      for (int s = 0; s < 7; s++) begin
         stage_before[s] = '0;
         stage_bits[s] = 0;
         stage_loads[s] = 0;
         stage_needs[s] = 0;
-      end
-    end
-
-    // cycles whose edge a stage gated on its valid would have to take: a valid input, or its own valid to clear
-    always @(negedge clk) begin
-      need[0] = tarboro_cfp_tb.dut.g_lane[k].u_lane.lane_valid || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_a;
-      need[1] = (tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_a && tarboro_cfp_tb.dut.g_lane[k].u_lane.inverted_a)
-                || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_b;
-      need[2] = tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_b || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_c
-                || tarboro_cfp_tb.dut.g_lane[k].u_lane.sweep_read || tarboro_cfp_tb.dut.g_lane[k].u_lane.sweep_pending;
-      need[3] = tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_c || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_d;
-      need[4] = (tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_d && tarboro_cfp_tb.dut.g_lane[k].u_lane.sums_write_d)
-                || tarboro_cfp_tb.dut.g_lane[k].u_lane.early || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_e;
-      need[5] = tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_e || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_f;
-      for (int s = 0; s < 6; s++) begin
-        if (rst_n && need[s]) begin
-          stage_needs[s]++;
-        end
       end
     end
 
@@ -131,9 +113,30 @@ module cfp_group_activity (
       stage_before[stage] = snapshot;
     endfunction
 
+    // cycles whose edge a stage's data must take: a valid sample entering it, or a sweep capture; the
+    // residual stage also clears its two pulse-3 marks, and the valid bits clear themselves
+    always @(negedge clk) begin
+      need[0] = tarboro_cfp_tb.dut.g_lane[k].u_lane.lane_valid;
+      need[1] = tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_a && tarboro_cfp_tb.dut.g_lane[k].u_lane.inverted_a;
+      need[2] = tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_b || tarboro_cfp_tb.dut.g_lane[k].u_lane.sweep_pending;
+      need[3] = tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_c || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_d;
+      need[4] = (tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_d && tarboro_cfp_tb.dut.g_lane[k].u_lane.sums_write_d)
+                || tarboro_cfp_tb.dut.g_lane[k].u_lane.early;
+      need[5] = tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_e;
+      need[6] = tarboro_cfp_tb.dut.g_lane[k].u_lane.lane_valid || tarboro_cfp_tb.dut.g_lane[k].u_lane.sweep_read
+                || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_a || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_b
+                || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_c || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_d
+                || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_e || tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_f
+                || tarboro_cfp_tb.dut.g_lane[k].u_lane.sweep_pending;
+      for (int s = 0; s < 7; s++) begin
+        if (rst_n && need[s]) begin
+          stage_needs[s]++;
+        end
+      end
+    end
+
     always @(negedge clk) begin
       start();
-      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_a, 1);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.sample_a, 32);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.depth_a, 8);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.inverted_a, 1);
@@ -142,7 +145,6 @@ module cfp_group_activity (
       judge(0);
 
       start();
-      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_b, 1);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.sample_b, 32);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.depth_b, 8);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.sums_write_b, 1);
@@ -150,14 +152,11 @@ module cfp_group_activity (
       judge(1);
 
       start();
-      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_c, 1);
-      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.sweep_pending, 1);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.state_captured, 64);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.sums_captured, 64);
       judge(2);
 
       start();
-      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_d, 1);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.residual_re, 16);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.residual_im, 16);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.depth_d, 8);
@@ -167,7 +166,6 @@ module cfp_group_activity (
       judge(3);
 
       start();
-      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_e, 1);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.power_sum, 36);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.power_carry, 36);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.real_sum, 36);
@@ -177,27 +175,52 @@ module cfp_group_activity (
       judge(4);
 
       start();
-      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_f, 1);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.new_power, 36);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.new_real, 36);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.new_imag, 36);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.new_exponent, 5);
       put(tarboro_cfp_tb.dut.g_lane[k].u_lane.depth_f, 8);
       judge(5);
+
+      start();
+      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_a, 1);
+      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_b, 1);
+      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_c, 1);
+      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_d, 1);
+      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_e, 1);
+      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.valid_f, 1);
+      put(tarboro_cfp_tb.dut.g_lane[k].u_lane.sweep_pending, 1);
+      judge(6);
     end
 
     final begin
-      for (int s = 0; s < 6; s++) begin
-        $display("ACTIVITY group lane%0d.%c %0d %0d %0d %0d", k, 8'(65 + s), stage_bits[s], stage_loads[s], cycles,
-                 stage_needs[s]);
+      for (int s = 0; s < 7; s++) begin
+        $display("ACTIVITY group lane%0d.%s %0d %0d %0d %0d", k, s == 6 ? "valid" : $sformatf("%c", 8'(65 + s)),
+                 stage_bits[s], stage_loads[s], cycles, stage_needs[s]);
       end
     end
   end
 
-  // perfusion unit: accumulation, pixel read data and read-out
-  wide_t  perfusion_before = '0;
-  int     perfusion_bits = 0;
-  longint perfusion_loads = 0;
+  // perfusion unit: accumulation stages, pixel read data and read-out
+  wide_t  perfusion_before [3];
+  int     perfusion_bits [3];
+  longint perfusion_loads [3];
+
+  initial begin
+    for (int g = 0; g < 3; g++) begin
+      perfusion_before[g] = '0;
+      perfusion_bits[g] = 0;
+      perfusion_loads[g] = 0;
+    end
+  end
+
+  function automatic void judge_perfusion(input int part);
+    perfusion_bits[part] = width;
+    if (rst_n && snapshot != perfusion_before[part]) begin
+      perfusion_loads[part]++;
+    end
+    perfusion_before[part] = snapshot;
+  endfunction
 
   always @(negedge clk) begin
     start();
@@ -214,8 +237,14 @@ module cfp_group_activity (
     for (int k = 0; k < LANES; k++) begin
       put(tarboro_cfp_tb.dut.u_perfusion.u_accumulator.sums[k], 41);
     end
+    judge_perfusion(0);
+
+    start();
     put(tarboro_cfp_tb.dut.u_perfusion.pixel_data[0], 64);
     put(tarboro_cfp_tb.dut.u_perfusion.pixel_data[1], 64);
+    judge_perfusion(1);
+
+    start();
     put(tarboro_cfp_tb.dut.u_perfusion.u_readout.state, 4);
     put(tarboro_cfp_tb.dut.u_perfusion.u_readout.line, 6);
     put(tarboro_cfp_tb.dut.u_perfusion.u_readout.group, 8);
@@ -228,11 +257,7 @@ module cfp_group_activity (
     put(tarboro_cfp_tb.dut.u_perfusion.u_readout.magnitude, 36);
     put(tarboro_cfp_tb.dut.u_perfusion.u_readout.out_valid, 1);
     put(tarboro_cfp_tb.dut.u_perfusion.u_readout.out_data, 64);
-    perfusion_bits = width;
-    if (rst_n && snapshot != perfusion_before) begin
-      perfusion_loads++;
-    end
-    perfusion_before = snapshot;
+    judge_perfusion(2);
   end
 
   final begin
@@ -240,7 +265,9 @@ module cfp_group_activity (
     for (int i = 0; i < ENTRIES; i++) begin
       $display("ACTIVITY group entry%0d 64 %0d %0d", i, entry_loads[i], cycles);
     end
-    $display("ACTIVITY group perfusion %0d %0d %0d", perfusion_bits, perfusion_loads, cycles);
+    $display("ACTIVITY group perfusion.accumulator %0d %0d %0d", perfusion_bits[0], perfusion_loads[0], cycles);
+    $display("ACTIVITY group perfusion.capture %0d %0d %0d", perfusion_bits[1], perfusion_loads[1], cycles);
+    $display("ACTIVITY group perfusion.readout %0d %0d %0d", perfusion_bits[2], perfusion_loads[2], cycles);
   end
 
 endmodule

@@ -54,6 +54,8 @@ module cfp_stream_tracker (
 
   // estimator words and result FIFO pushes, from the strobes between the units
   localparam int FIFO_DEPTH = 16;
+  localparam int LANE_GATES = 4;
+  localparam int PERFUSION_GATES = 4;
 
   bit          read_previous;
   int          words_in_flight;
@@ -61,6 +63,7 @@ module cfp_stream_tracker (
   bit          stalled;
   bit          estimator_due;
   int          write_index;
+  bit          pixel_read_previous;
 
   initial begin
     core_reset_start = 0.0;
@@ -75,6 +78,7 @@ module cfp_stream_tracker (
     stalled = 1'b0;
     estimator_due = 1'b0;
     write_index = 0;
+    pixel_read_previous = 1'b0;
     arm_write_time = -1.0;
     settings_time = 0.0;
     written_enable = 1'b0;
@@ -95,11 +99,11 @@ module cfp_stream_tracker (
     if (sums_checks_bound != lanes) begin
       tarboro_cfp_tb.fail($sformatf("%0d sums-memory checks bound, expected %0d", sums_checks_bound, lanes));
     end
-    if (lane_gates_bound != lanes || estimator_gates_bound != 1 || perfusion_gates_bound != 1
+    if (lane_gates_bound != LANE_GATES * lanes || estimator_gates_bound != 1 || perfusion_gates_bound != PERFUSION_GATES
         || entry_gates_bound != FIFO_DEPTH) begin
-      tarboro_cfp_tb.fail($sformatf("clock-gate checks bound: %0d lane, %0d estimator, %0d perfusion, %0d result FIFO entry, expected %0d, 1, 1 and %0d",
+      tarboro_cfp_tb.fail($sformatf("clock-gate checks bound: %0d lane, %0d estimator, %0d perfusion, %0d result FIFO entry, expected %0d, 1, %0d and %0d",
                                     lane_gates_bound, estimator_gates_bound, perfusion_gates_bound, entry_gates_bound,
-                                    lanes, FIFO_DEPTH));
+                                    LANE_GATES * lanes, PERFUSION_GATES, FIFO_DEPTH));
     end
   end
 
@@ -131,6 +135,8 @@ module cfp_stream_tracker (
       almost_full_history = {almost_full_history[1:0], tarboro_cfp_tb.dut.almost_full};
       write_index = (write_index + int'(push())) % FIFO_DEPTH;
     end
+    pixel_read_previous = rst_n && (tarboro_cfp_tb.dut.u_perfusion.accumulator_read
+                                    || tarboro_cfp_tb.dut.u_perfusion.readout_read);
     stalled = almost_full_history[2];
     estimator_due = words_in_flight > 0 && !stalled;
   end
