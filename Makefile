@@ -35,6 +35,7 @@ synth: platform
 	$(ORFS) synth
 	$(STAMP) record synth $(FLOW_BUILD)
 	$(PYTHON_EXE) flow/synth/unit_cells.py $(RESULTS)/1_2_yosys.v $(FLOW_BUILD)/cells_by_unit.txt
+	$(PYTHON_EXE) flow/synth/gate_groups.py $(RESULTS)/1_2_yosys.v $(FLOW_BUILD)/gate_groups.txt
 	$(PYTHON_EXE) flow/floorplan/outline.py $(RESULTS)/1_2_yosys.v $(FLOW_BUILD)/outline.mk
 
 floorplan: synth
@@ -262,6 +263,7 @@ internal_checks_bad = \
 	grep -q '^FAIL $(2): .* MISMATCH .*$(3)' $(INTERNAL_CHECKS)/mutant_$(1).txt
 
 internal-checks-bad:
+	$(call internal_checks_bad,3,+test=resets +seed=1,g_lane.2..u_lane.u_sums_ram.u_macro.u_sums_check: depth 0 read before its first write at pulse 3)
 	$(call internal_checks_bad,30,+test=resets +seed=1,read before its first write at pulse 3)
 	$(call internal_checks_bad,90,+test=resets +seed=1,lane clock open with the stream and the result port idle)
 	$(call internal_checks_bad,108,+test=resets +seed=1,lane clock open with the stream and the result port idle)
@@ -274,6 +276,21 @@ internal-checks-bad:
 	$(call internal_checks_bad,entry_open,+test=resets +seed=1,result FIFO entry 5 clock open without a push to it)
 	$(call internal_checks_bad,stray_gate,+test=resets +seed=1,u_stream_in.u_clock_gate.u_cell.u_gate_check: clock gate of no known unit)
 	$(call internal_checks_bad,entry_ungated,+test=resets +seed=1,clock-gate checks bound: 16 lane. 1 estimator. 4 perfusion. 15 result FIFO entry. expected 16. 1. 4 and 16)
+
+# clock-gate and register-group activity of the workload run, on this RTL and on an earlier commit's
+ACTIVITY_DIR ?= $(OWN)/activity
+ACTIVITY_BASE ?= cc8ef1c
+.PHONY: activity
+activity:
+	rm -rf $(ACTIVITY_DIR) && mkdir -p $(ACTIVITY_DIR)/base
+	git archive $(ACTIVITY_BASE) rtl | tar -x -C $(ACTIVITY_DIR)/base
+	ACTIVITY=1 RTL=$(ACTIVITY_DIR)/base/rtl tb/internal_checks.sh $(ACTIVITY_DIR)/before 4 +case=workload
+	ACTIVITY=1 tb/internal_checks.sh $(ACTIVITY_DIR)/after 4 +case=workload
+	$(PYTHON_EXE) scripts/activity_table.py --before $(ACTIVITY_DIR)/before/_case_workload.log \
+		--after $(ACTIVITY_DIR)/after/_case_workload.log --before-name $(ACTIVITY_BASE) \
+		--after-name "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl || echo ' with changes')" \
+		> $(ACTIVITY_DIR)/activity.rst
+	cat $(ACTIVITY_DIR)/activity.rst
 
 # the whole level from a clean checkout: layout, sign-off and the project's own checks (outside CI)
 OWN_CHECKS = scan-shift reset-xcheck utilization clock-skew current-density compliance internal-checks

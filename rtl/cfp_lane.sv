@@ -175,8 +175,9 @@ module cfp_lane (
 
   // Stage gates, each enable one cycle ahead of the edge it opens: the read
   // capture at A+2 of an inverted sample and after a sweep read, the products
-  // at A+4 and the early squares at A+3 of pulse 3, the sums at A+5. A
-  // closed lane clock has every valid bit low, so the terms hold then too.
+  // at A+4 and the early squares at A+3 of pulse 3, the sums at A+5. The
+  // valid bits are low whenever the lane clock is shut, so the terms also
+  // hold in the cycle after a shut one.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       capture_open <= 1'b0;

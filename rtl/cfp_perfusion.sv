@@ -1,9 +1,10 @@
 // Perfusion unit: after an arm it follows frames and lines in the estimator
 // words, sums pixel powers into S0 and U per pixel over F frames, then reads
-// every pixel out with its replenishment fit. Control runs on the free clock;
-// the accumulation, read-out and pixel memories run on the unit's gated
-// clock, and in acquisition the accumulation steps with the estimator. The
-// read-out runs on a gate of its own, open in the drain and read-out states.
+// every pixel out with its replenishment fit. Control runs on the free clock
+// and the pixel memories on the unit's gated clock. Below that gate, the
+// accumulation, the capture of the pixel read data and the read-out each have
+// a gate of their own, and in acquisition the accumulation steps with the
+// estimator.
 module cfp_perfusion #(
   parameter int NUM_LANES = 4
 ) (
