@@ -6,6 +6,9 @@
 // (carry-save products) and A+5 (full-precision sums), and the rounded word is
 // written at A+6. Accepted samples are at least two cycles apart and arrive
 // aligned so that memory reads fall on one clock phase and writes on the other.
+// The lane clock runs the memories, the valid bits and the narrow stages; the
+// read capture, the products and the sums each have a gate of their own, open
+// only for the edge that loads them.
 module cfp_lane (
   input  logic         clk,
   input  logic         reset_n,
@@ -20,6 +23,7 @@ module cfp_lane (
   input  logic         lane_sums_first,
   input  logic [1:0]   lane_age,
   input  logic         sweep_read,
+  input  logic         sweep_soon,
   input  logic [7:0]   sweep_depth,
   output logic [63:0]  sweep_data
 );
@@ -84,7 +88,14 @@ module cfp_lane (
   localparam logic [19*WIDTH-1:0] POWER_OCCUPANCY = power_occupancy();
 
   logic        gated_clk;
-  logic        gate_enable;
+  logic        gate_next;
+  logic        gate_open;
+  logic        capture_clk;
+  logic        capture_open;
+  logic        products_clk;
+  logic        products_open;
+  logic        sums_clk;
+  logic        sums_open;
   logic        sweep_pending;
 
   logic        valid_a;
@@ -133,22 +144,71 @@ module cfp_lane (
   logic [7:0]  depth_f;
   logic [3:0]  age_f;
 
-  // lane clock gate
-  assign gate_enable = lane_wake
-                     | sweep_read
-                     | sweep_pending
-                     | valid_a
-                     | valid_b
-                     | valid_c
-                     | valid_d
-                     | valid_e
-                     | valid_f;
+  // The gate opens for a cycle in which a word may reach the lane input flop,
+  // a stage holds a valid sample, or the sweep reads or captures. Each term
+  // is that condition's value one cycle ahead, so that the enable comes from
+  // one flop.
+  assign gate_next = lane_wake
+                   | sweep_soon
+                   | sweep_read
+                   | lane_valid
+                   | (valid_a & inverted_a)
+                   | valid_b
+                   | valid_c
+                   | (valid_d & sums_write_d)
+                   | valid_e;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      gate_open <= 1'b0;
+    end else begin
+      gate_open <= gate_next;
+    end
+  end
 
   cfp_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (gate_enable),
+    .enable    (gate_open),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
+  );
+
+  // Stage gates, each enable one cycle ahead of the edge it opens: the read
+  // capture at A+2 of an inverted sample and after a sweep read, the products
+  // at A+4 and the early squares at A+3 of pulse 3, the sums at A+5. The
+  // valid bits are low whenever the lane clock is shut, so the terms also
+  // hold in the cycle after a shut one.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_open <= 1'b0;
+      products_open <= 1'b0;
+      sums_open <= 1'b0;
+    end else begin
+      capture_open <= (valid_a & inverted_a) | sweep_read;
+      products_open <= (valid_c & sums_write_b) | (valid_b & sums_first_b);
+      sums_open <= valid_d & sums_write_d;
+    end
+  end
+
+  cfp_clock_gate u_capture_clock_gate (
+    .clk       (clk),
+    .enable    (capture_open),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  cfp_clock_gate u_products_clock_gate (
+    .clk       (clk),
+    .enable    (products_open),
+    .scan_en   (scan_en),
+    .gated_clk (products_clk)
+  );
+
+  cfp_clock_gate u_sums_clock_gate (
+    .clk       (clk),
+    .enable    (sums_open),
+    .scan_en   (scan_en),
+    .gated_clk (sums_clk)
   );
 
   // lane input flop, loaded at every open edge
@@ -237,7 +297,7 @@ module cfp_lane (
     .read_data  (sums_read_data)
   );
 
-  // read data straight into flops, edge A+2; a read holds until the next one
+  // read data straight into flops, edge A+2, held until the next capture
   logic [63:0] state_captured;
   logic [63:0] sums_captured;
 
@@ -245,11 +305,17 @@ module cfp_lane (
     if (!reset_n) begin
       valid_c <= 1'b0;
       sweep_pending <= 1'b0;
-      state_captured <= '0;
-      sums_captured <= '0;
     end else begin
       valid_c <= valid_b;
       sweep_pending <= sweep_read;
+    end
+  end
+
+  always_ff @(posedge capture_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state_captured <= '0;
+      sums_captured <= '0;
+    end else begin
       state_captured <= state_read_data;
       sums_captured <= sums_read_data;
     end
@@ -501,6 +567,13 @@ module cfp_lane (
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       valid_e <= 1'b0;
+    end else begin
+      valid_e <= valid_d & sums_write_d;
+    end
+  end
+
+  always_ff @(posedge products_clk or negedge reset_n) begin
+    if (!reset_n) begin
       power_sum <= '0;
       power_carry <= '0;
       real_sum <= '0;
@@ -508,7 +581,6 @@ module cfp_lane (
       imag_sum <= '0;
       imag_carry <= '0;
     end else begin
-      valid_e <= valid_d & sums_write_d;
       power_sum <= power_tree_sum;
       power_carry <= power_tree_carry;
       real_sum <= real_tree_sum;
@@ -540,6 +612,13 @@ module cfp_lane (
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       valid_f <= 1'b0;
+    end else begin
+      valid_f <= valid_e;
+    end
+  end
+
+  always_ff @(posedge sums_clk or negedge reset_n) begin
+    if (!reset_n) begin
       new_power <= '0;
       new_real <= '0;
       new_imag <= '0;
@@ -547,7 +626,6 @@ module cfp_lane (
       depth_f <= '0;
       age_f <= '0;
     end else begin
-      valid_f <= valid_e;
       new_power <= next_power;
       new_real <= next_real;
       new_imag <= next_imag;
