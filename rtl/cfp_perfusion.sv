@@ -1,10 +1,10 @@
 // Perfusion unit: after an arm it follows frames and lines in the estimator
 // words, sums pixel powers into S0 and U per pixel over F frames, then reads
 // every pixel out with its replenishment fit. Control runs on the free clock
-// and the pixel memories on the unit's gated clock. Below that gate, the
-// accumulation, the capture of the pixel read data and the read-out each have
-// a gate of their own, and in acquisition the accumulation steps with the
-// estimator.
+// and the pixel memories on the unit's gated clock. The accumulation, the
+// capture of the pixel read data and the read-out each have a gate of their
+// own on the free clock, open only while the unit's gate is open, and in
+// acquisition the accumulation steps with the estimator.
 module cfp_perfusion #(
   parameter int NUM_LANES = 4
 ) (
@@ -245,10 +245,14 @@ module cfp_perfusion #(
   // in acquisition the accumulation steps with the estimator, otherwise it drains freely
   assign step = (state == WAIT || state == ACQUIRE) ? advance : 1'b1;
 
+  // The accumulator's gate needs no term of the unit's gate. Its items come
+  // only in the wait and acquire states, which follow an ARM or themselves,
+  // and it is busy only after an item, so the unit's gate is open in every
+  // cycle in which the accumulator's is.
   cfp_pixel_accumulator #(
     .NUM_LANES (NUM_LANES)
   ) u_accumulator (
-    .clk              (unit_clk),
+    .clk              (clk),
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .step             (step),
@@ -272,13 +276,15 @@ module cfp_perfusion #(
 
   // The read-out starts in the drain state and ends, or is abandoned by an
   // ARM, in the drain or read-out state, so it takes no edge outside them.
+  // Both states follow a state other than idle, in which the unit's gate
+  // opens for the next edge.
   logic readout_open;
   logic readout_clk;
 
   assign readout_open = state == DRAIN || state == READOUT;
 
   cfp_clock_gate u_readout_clock_gate (
-    .clk       (unit_clk),
+    .clk       (clk),
     .enable    (readout_open),
     .scan_en   (scan_en),
     .gated_clk (readout_clk)
@@ -306,7 +312,9 @@ module cfp_perfusion #(
   );
 
   // The read data of both pixel memories is captured only after a read, and
-  // the output of a memory holds until its next read.
+  // the output of a memory holds until its next read. A read comes only from
+  // a busy accumulator or from the read-out in the drain or read-out state,
+  // so the unit's gate is open at the capture edge.
   logic capture_open;
   logic capture_clk;
 
@@ -319,7 +327,7 @@ module cfp_perfusion #(
   end
 
   cfp_clock_gate u_capture_clock_gate (
-    .clk       (unit_clk),
+    .clk       (clk),
     .enable    (capture_open),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)

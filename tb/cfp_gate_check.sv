@@ -82,8 +82,8 @@ module cfp_gate_check (
     endcase
   end
 
-  // Enables are judged in the middle of the cycle, when the tracker's model of the cycle is complete. A gate
-  // behind the perfusion unit's gate is judged only in cycles when that one is open.
+  // Enables are judged in the middle of the cycle, when the tracker's model of the cycle is complete. Every gate
+  // is on the free clock, so each is judged in every cycle.
   always @(negedge CLK) begin
     if (!tarboro_cfp_tb.rst_n || tarboro_cfp_tb.u_tracker.estimator_write()) begin
       edges_since_word = 0;
@@ -141,6 +141,13 @@ module cfp_gate_check (
         default: begin
         end
       endcase
+
+      // The perfusion unit's other gates carry no term of its gate, whose clock keeps the pixel memories in
+      // step with them, so each must be shut whenever that gate is.
+      if (GATE && !tarboro_cfp_tb.dut.u_perfusion.gate_enable
+          && (unit == UNIT_ACCUMULATOR || unit == UNIT_PIXEL_CAPTURE || unit == UNIT_READOUT)) begin
+        tarboro_cfp_tb.fail($sformatf("%s: clock open with the perfusion unit's clock shut", path));
+      end
     end
   end
 

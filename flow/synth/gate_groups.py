@@ -39,6 +39,7 @@ def is_flop(cell_type):
 # or for the free clock. Each gate's own cell is reported with the group.
 groups = collections.OrderedDict()
 gate_cells = {}
+nested = []
 
 
 def walk(module, prefix, clock_nets):
@@ -54,6 +55,8 @@ def walk(module, prefix, clock_nets):
         for cell_type, instance, pins in ready:
             name = f"{prefix}{instance}"
             gate_cells[name] = [cell for cell, _, _ in modules[cell_type]]
+            if clock_nets[pins.get("clk")] in gate_cells:
+                nested.append(f"{name} behind {clock_nets[pins.get('clk')]}")
             groups[name] = 0
             clock_nets[pins.get("gated_clk")] = name
             pending.remove((cell_type, instance, pins))
@@ -77,8 +80,16 @@ for group, flops in groups.items():
     cells = " ".join(gate_cells.get(group, ["-"]))
     lines.append(f"{group:<48}{flops:>7}  {cells}")
 wrong = [gate for gate, cells in gate_cells.items() if cells != [GATE_CELL]]
-lines.append(f"{'total':<48}{sum(groups.values()):>7}  {len(gate_cells)} gates, {len(wrong)} not {GATE_CELL} alone")
+lines.append(f"{'total':<48}{sum(groups.values()):>7}  {len(gate_cells)} gates, {len(wrong)} not {GATE_CELL} alone, "
+             f"{len(nested)} behind another gate")
 report.write_text("\n".join(lines) + "\n")
 print("\n".join(lines))
-if wrong or not gate_cells:
-    raise SystemExit(f"FAIL gates not mapped to {GATE_CELL} alone: {wrong}" if wrong else "FAIL no clock gates found")
+if not gate_cells:
+    raise SystemExit("FAIL no clock gates found")
+if wrong:
+    raise SystemExit(f"FAIL gates not mapped to {GATE_CELL} alone: {wrong}")
+
+# The clock tree builds one group for each gate on the free clock, so a gate behind another gate would be later
+# than every other sink.
+if nested:
+    raise SystemExit(f"FAIL gates behind another gate: {nested}")
