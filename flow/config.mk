@@ -69,6 +69,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/rules/padding.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 250
+# The flow's own repair after the tree is left out: it runs on the placement's constraints, whose port budgets
+# count from the clock edge at the port, ahead of the tree's insertion delay. flow/cts/post_cts.tcl reads them
+# again with the tree built, so that they count from a register at the mean arrival, and repairs on those.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts/trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl
@@ -82,9 +85,11 @@ export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/pre_global_route.tcl
-# A few hundred gcells of horizontal overflow stayed in the middle band after 15 iterations, one or two tracks
-# each. The flow goes on and leaves them to the detailed router, whose count of violations then decides.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Overflow left after the congestion iterations stops the flow. Release 1.0's first pass had none left after 12
+# of the 15.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
+# Decaps go in on the legal placement before detailed routing, locked, and fill takes the rest
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/decaps.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Detailed routing is most of the run: at most 20 iterations, and one round of antenna repair after it
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -22,6 +22,10 @@ ECO_SETUP_MARGINS ?= 0.2 0.2 0.2
 ECO_CAPTURE_MARGIN ?= 0.2
 # hold margin of repair_timing in ns, over the flow's 0.05 ns
 ECO_HOLD_MARGIN ?= 0.1
+# Setup and hold slack in ns that the ECO leaves at every corner for the trunk passes, which follow it without a
+# repair: three times their largest cost in release 1.0 (0.006 ns of fast-corner hold). The eco-run recipe does
+# not pass it by name, hence the export.
+export ECO_TRUNK_MARGIN ?= 0.02
 # antenna repair rounds, each with a reroute (one left 1 net of 65 in round 3)
 ECO_ANTENNA_ROUNDS ?= 3
 # capacitance scale by corner, as sign-off's maximum and minimum RC corners have it

@@ -435,7 +435,8 @@ source [file join $::env(FLOW_DIR) eco antennas.tcl]
 set route_args [route_arguments [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]]
 set_thread_count $::env(NUM_CORES)
 
-remove_fillers
+source [file join $::env(FLOW_DIR) route fill.tcl]
+remove_fill $block
 if {![grt::have_routes]} {
   utl::error FLW 997 "no global routes stored in $::env(ECO_ODB)"
 }
@@ -750,3 +751,23 @@ file copy -force [file join $::env(ECO_FROM) [file rootname $::env(ECO_ODB)].sdc
 # Extraction drops the wires' patches (minimum-area fixes), so it comes after the last write.
 read_kit_extraction [file join $::env(RESULTS_DIR) 6_eco_final.spef]
 report_corner_slack "after the ECO"
+
+# Margin for the trunk passes
+# The trunk passes reroute the clock trunk and the signal nets at their markers after this, and nothing repairs
+# what they cost (release 1.0: setup +0.065 to +0.063 ns, fast hold +0.071 to +0.065 ns). The last round keeps a
+# margin for them rather than a repair after them: a repair needs a round of its own, which routes every signal
+# net afresh, the trunk among them, and the trunk passes would be needed again. The ECO stops here when its
+# slack falls short of that margin.
+if {![env_var_exists_and_non_empty ECO_TRUNK_MARGIN]} {
+  utl::error FLW 1036 "ECO_TRUNK_MARGIN is not set"
+}
+foreach corner $::env(CORNERS) {
+  foreach {check path} {setup max hold min} {
+    set slack [sta::worst_slack -corner $corner -$path]
+    if {$slack < $::env(ECO_TRUNK_MARGIN)} {
+      utl::error FLW 1037 [format "%s slack %.3f ns at the %s corner, under the %.3f ns kept for the trunk passes" \
+        $check $slack $corner $::env(ECO_TRUNK_MARGIN)]
+    }
+  }
+}
+utl::info FLW 1038 "setup and hold slack keep the $::env(ECO_TRUNK_MARGIN) ns margin for the trunk passes"

@@ -1,6 +1,5 @@
-# Global route for this block, run in place of the flow's step (make route-global). The flow's step reroutes
-# incrementally after each repair and after power recovery without -allow_congestion, and stops there on the
-# overflow that the detailed router is left to clear.
+# Global route for this block, run in place of the flow's step (make route-global): repair on the global routes
+# with one incremental reroute, and antennas left to the round after detailed routing.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -25,16 +24,14 @@ report_tns
 
 # Repair on the global routes
 # The repairs run before the incremental mode starts: inside it, repair_design stopped at about 4,000 of
-# 102,000 nets for over 5 minutes. One incremental reroute then takes the legalization and every changed net;
-# the flow's step reroutes after each repair without -allow_congestion, and with the overflow left that ran past
-# 17 minutes.
+# 102,000 nets for over 5 minutes. One incremental reroute then takes the legalization and every changed net.
 repair_design_helper
 repair_timing_helper
 global_route -start_incremental
 source [file join $::env(FLOW_DIR) rules padding.tcl]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max

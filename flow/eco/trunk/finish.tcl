@@ -5,12 +5,13 @@ load_design $::env(TRUNK_ODB) 6_1_fill.sdc
 set block [ord::get_db_block]
 source [file join $::env(FLOW_DIR) eco antennas.tcl]
 source [file join $::env(FLOW_DIR) rules padding.tcl]
+source [file join $::env(FLOW_DIR) route fill.tcl]
 set_thread_count $::env(NUM_CORES)
 
 if {![grt::have_routes]} {
   utl::error FLW 1023 "no global routes stored in $::env(TRUNK_ODB)"
 }
-remove_fillers
+remove_fill $block
 set before [check_antennas]
 utl::info FLW 1024 "$before nets over the antenna ratio after the trunk passes"
 if {$before} {
@@ -21,7 +22,8 @@ if {![design_is_routed]} {
   utl::error FLW 1025 "nets left unrouted after the trunk passes"
 }
 
-# Fill may abut the padded cells, as in the flow's own fill stage, which runs without the padding.
+# Fill may abut the padded cells, as in the flow's own fill stage, which runs without the padding. The decaps
+# stay where they are, and fill takes the rest.
 set_placement_padding -masters [padded_masters] -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 check_placement
