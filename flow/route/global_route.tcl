@@ -38,7 +38,7 @@ report_worst_slack -max
 report_tns
 
 # Antennas are repaired after detailed routing only. Here the repair's incremental reroute ran over 20 minutes
-# on its first round with the overflow left.
+# on its first round, while global routing still left overflow.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
