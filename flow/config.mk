@@ -68,7 +68,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/rules/padding.tcl
 # replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so the fanout of 8 is repeated here.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 250
+# The tree builder takes sg13g2_buf_8 at its roots and levels and sg13g2_buf_2 over its clusters, in place of
+# buf_16 throughout. A buf_4 in the levels (-tree_buf) made the estimator's trees later, since its delay unloaded
+# is 0.03 ns over buf_2 and buf_8 at the slow corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 250 \
+	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2
+# skew pads of flow/cts/trunk.tcl and of the ECO
+export CLOCK_PAD_CELL = sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts/trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl

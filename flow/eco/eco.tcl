@@ -115,6 +115,28 @@ proc driver_cell {pin} {
     -filter "direction==output"]]
 }
 
+# Delay of a skew pad at the slow corner, ns: the median over the pads in the block, each from its input to its
+# output, and the resizer's figure for the pad cell driving a copy of itself where the block has none.
+proc clock_pad_delay {block late_derate} {
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {![string match "clock_pad_*" [lindex [split [$inst getName] /] end]]} {
+      continue
+    }
+    set input [get_pins -quiet "[$inst getName]/A"]
+    set output [get_pins -quiet "[$inst getName]/X"]
+    if {[llength $input] == 1 && [llength $output] == 1} {
+      lappend delays [expr {([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]) \
+        / $late_derate}]
+    }
+  }
+  if {[llength $delays]} {
+    return [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+  }
+  rsz::find_max_wire_length
+  return [expr {[rsz::buffer_wire_delay [lindex [get_lib_cells */$::env(CLOCK_PAD_CELL)] 0] 0.0] * 1e9}]
+}
+
 # Pad buffers of the clock tree, lowest first, over the latest sinks: once the routed block is extracted, the tree
 # that was balanced on estimates runs late. A pad goes only if the sinks below it stay within the skew limit of
 # the target. Arrivals here carry the late derate of constraints/flow.sdc.
@@ -149,6 +171,7 @@ proc clock_chain_pads {iterm} {
 }
 proc trim_clock_pads {block target skew limit} {
   set late_derate 1.05
+  set pad_delay [clock_pad_delay $block $late_derate]
   set sinks {}
   set below [dict create]
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -182,8 +205,8 @@ proc trim_clock_pads {block target skew limit} {
       if {$pad in $skipped || [$block findInst $pad] eq "NULL"} {
         continue
       }
-      # a pad is worth about 0.1 ns at the slow corner
-      if {[pad_earliest $pad $below $late_derate] - 0.15 >= $target - $skew} {
+      # a pad counts as one and a half pad delays
+      if {[pad_earliest $pad $below $late_derate] - 1.5 * $pad_delay >= $target - $skew} {
         set chosen $pad
         break
       }
@@ -222,10 +245,11 @@ proc trim_clock_pads {block target skew limit} {
         set worst [expr {min($worst, [get_property $output slack_max])}]
       }
       set arrival [expr {[get_property $pin arrival_max_rise] / $late_derate}]
-      if {$worst >= 0 || $removed >= $limit || $arrival - 0.12 < $mean - 0.25} {
+      if {$worst >= 0 || $removed >= $limit || $arrival - 1.2 * $pad_delay < $mean - 0.25} {
         break
       }
-      if {[$block findInst $pad] eq "NULL" || [pad_earliest $pad $below $late_derate] - 0.15 < $target - $skew} {
+      if {[$block findInst $pad] eq "NULL"
+          || [pad_earliest $pad $below $late_derate] - 1.5 * $pad_delay < $target - $skew} {
         continue
       }
       remove_clock_pad $block $pad
@@ -264,9 +288,13 @@ proc clock_tap_of {iterm} {
     if {$driver eq "NULL"} {
       return NULL
     }
-    # the trunk's tap buffers, not the tree builder's buffers below them, whose names hold their tap's net
+    # the trunk's tap buffers, not the tree builder's buffers below them, whose names hold their tap's net, and
+    # clock gates, which are their own taps where no tap buffer lies below them
     set name [$driver getName]
     if {[regexp {(^|[^\\]/)clock_tap_[^/]*$} $name] && ![string match "*_net_*" $name]} {
+      return $driver
+    }
+    if {[string match "sg13g2_*lgcp_*" [[$driver getMaster] getName]]} {
       return $driver
     }
     set iterm [$driver findITerm A]
@@ -277,8 +305,11 @@ proc clock_tap_of {iterm} {
   return NULL
 }
 proc insert_clock_pad {block buffer} {
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
   set input [$buffer findITerm A]
+  if {$input eq "NULL"} {
+    set input [$buffer findITerm CLK]
+  }
   set net [$input getNet]
   set pad [odb::dbInst_create $block $master "clock_pad_eco_$::round\_$::clock_pads_added"]
   set pad_net [odb::dbNet_create $block "clock_pad_eco_net_$::round\_$::clock_pads_added"]
@@ -295,7 +326,7 @@ proc insert_clock_pad {block buffer} {
 }
 proc pad_early_taps {block goal passes} {
   set late_derate 1.05
-  set pad_delay 0.1
+  set pad_delay [clock_pad_delay $block $late_derate]
   set sinks [all_registers -clock clk -clock_pins]
   set taps [dict create]
   foreach pin $sinks {
@@ -348,7 +379,7 @@ set ::clock_pads_added 0
 # so a leaf only needs hold slack left.
 proc pad_capture_leaves {block goal margin skew passes} {
   set late_derate 1.05
-  set pad_delay 0.1
+  set pad_delay [clock_pad_delay $block $late_derate]
   set added 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set latest -1e9
