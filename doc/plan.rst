@@ -106,7 +106,7 @@ Clocks, resets and modes
 
 Each reset has a two-stage synchronizer in its own domain, bypassed in ``test_mode``. Configuration crosses to the core as a snapshot over a free-running four-phase handshake, and status comes back in the same handshake. Snapshot registers load only when a handshake starts and are never reset, so a reset on either side can never present a half-changed snapshot. Commands travel as sequence bits, and after its own reset each side takes the other's bits as a baseline, so a reset of one domain alone never replays a command. The crossings are bounded in the constraints by one period of the faster clock.
 
-There are clock gates for each lane's datapath, the estimator's arithmetic and the perfusion unit. Each enable comes from a flop, and each gate's test enable is ``scan_en``. The sweep control stays on the free clock, because it must start a sweep and cut one off while the result port is stalled. Full scan replaces every flip-flop with ``sg13g2_sdfrbp``. There are eight chains on ``clk`` and one on ``apb_clk``, never mixed, and no chain ends on a synchronizer's first stage.
+Clock gates sit in front of every group of registers that holds for long stretches, in the lanes, the estimator, the perfusion unit and the result FIFO. The Power section lists them with their enables. Each gate's test enable is ``scan_en``. The sweep control stays on the free clock, because it must start a sweep and cut one off while the result port is stalled. Full scan replaces every flip-flop with ``sg13g2_sdfrbp``. There are eight chains on ``clk`` and one on ``apb_clk``, never mixed, and no chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
@@ -211,6 +211,106 @@ The tree is built by ``flow/cts/trunk.tcl`` before the tree builder runs. It pla
 Buffers are sized by their level and load. The trunk, spine and arms keep ``sg13g2_buf_16`` for their long wires. Fans, branches and taps take the smallest buffer that drives no more than six times its own input capacitance. The skew pads are ``sg13g2_buf_2`` (``CLOCK_PAD_CELL`` in ``flow/config.mk``), which into a copy of itself is as fast as a ``buf_16`` pad, about 0.1 ns at the slow corner, at an eighth of its input capacitance. The script measures the pad delay on its first pad, and the ECO measures it on the pads of the routed block. The tree builder puts ``sg13g2_buf_8`` at its roots and in its levels and ``sg13g2_buf_2`` over its clusters of 8. Release 1.0 had ``buf_16`` throughout, and its clock network took 50.1 mW of the 130 mW at the workload.
 
 Each clock gate makes a group named after its ``cfp_clock_gate`` instance, so that a unit may hold any number of gates. A gate's region is halved only into halves of at least 64 sinks, and a gate of fewer than 128 sinks is not cut by band either. A gate whose sinks make one tap region is its own tap, and the tree builder works on its gated net, so that a small gate gets no chain of its own. Such gates in one band and within a region's size of each other share one fan, eight at most.
+
+Power
+-----
+
+Release 1.0 drew 130.09 mW on the sustained workload at the typical corner (sign-off's power check, release-1.0). ``make power-breakdown`` splits sign-off's table by clock part, register group and clock gate, and its totals match sign-off's figures. Most of the power is in the clock. A flip-flop draws about 5 uW at 120 MHz, nearly all of it at its clock pin, and the tree above it adds about as much again, so a register that takes every edge costs about 10 uW a bit whether it loads a new value or not.
+
+.. table:: Release 1.0 by group (mW, release-1.0)
+
+   ===================================  ======  =====
+   Group                                Cells   mW
+   ===================================  ======  =====
+   clock network                        2,667   50.13
+   registers                            8,541   42.47
+   SRAMs                                10      19.90
+   combinational                                17.59
+   leakage                                      0.02
+   ===================================  ======  =====
+
+.. table:: Release 1.0 clock network by part (mW, release-1.0)
+
+   ==========================================  ====================  =====
+   Part                                        Cells                 mW
+   ==========================================  ====================  =====
+   trunk, spine, H arms, fans, branches, taps  146 ``buf_16``        3.74
+   skew pads (trunk script and ECO)            110 ``buf_16``        2.13
+   fanout splits of the ECO                    47 ``buf_16``         1.95
+   tree builder, levels above the leaves       262 ``buf_16``        9.43
+   tree builder, leaf level                    1,415 ``buf_16``      30.22
+   tree builder, dummy loads                   622, mostly inverters 2.24
+   ``apb_clk`` tree                            41 ``buf_16``         0.20
+   gates, stand-ins, rule splits               24                    0.19
+   ==========================================  ====================  =====
+
+The tree builder used ``buf_16`` at every level, because it was given no buffer list. Its leaves drive 5.9 sinks on average, a load that a much smaller buffer drives within the slew limit.
+
+The registers' gates were open nearly all the time. The estimator's gate closed only under the result port's stall, although its sweeps fill about a fifth of the workload's cycles, and its 3,326 flip-flops with the 856 clock cells behind the gate drew 36.63 mW. The result FIFO's 1,024 entry flip-flops took every edge to load one entry a push. The lanes' gates were open in 80% of the cycles, though a lane accepts a sample every second cycle and most stages load in fewer cycles still.
+
+Register clocks
+~~~~~~~~~~~~~~~
+
+Release 1.1 puts each group of registers that holds for long stretches behind a gate of its own. The gates follow the pipeline schedule, so each opens exactly in the cycles in which its registers must load, and the registers behind a gate load on every open edge with no second enable. A gate stuck open then changes data wherever the held value is read later. Every gate is a ``cfp_clock_gate`` with ``scan_en`` holding it open, and each hangs on ``clk`` directly, at the root of its group, so that the whole tree below it stops. No gate sits behind another, which would put its registers a gate and a leaf cluster later than every other sink. The perfusion unit's sub-gates were first drawn behind its root gate, and each of their enables implies the root's in the same cycle, so they moved onto ``clk`` with no change of the edges that their registers take (``tb/cfp_gate_check.sv`` fails any of them open while the root is shut).
+
+.. table:: Clock gates of release 1.1 (open fraction on the workload, ``make activity``)
+
+   ========================  =====  ===================================  =====================================  ========  ==========
+   Gate (instances)          Flops  Enable                               Opens for                              Open      Stuck open
+   ========================  =====  ===================================  =====================================  ========  ==========
+   estimator                 3,326  one flop, ``pipe_open``              the capture edge of a read word        0.2015    power-only
+                                                                         through the edge that clears the              when idle
+                                                                         output word, 34 edges a word
+   result FIFO entry (16)    64     push to that entry (combinational)   the edge of a push to the entry        0.0123    functional
+   lane root (4)             134    one flop                             a port word, a valid stage, a sweep    0.7972    power-only
+                                                                         read or its capture
+   lane capture (4)          128    one flop                             edge A+2 of an inverted sample, and    0.22-0.24 power-only
+                                                                         a sweep read's capture
+   lane products (4)         216    one flop                             edge A+4 from pulse 3 on, A+3 at       0.1952    power-only
+                                                                         pulse 3
+   lane sums (4)             121    one flop                             edge A+5                               0.1464    power-only
+   perfusion root            0      one flop                             arm to the end of read-out (pixel      0.9117    power-only
+                                                                         SRAM clocks)
+   perfusion accumulator     533    step with an item or a busy stage    the step that takes an item and the    0.1965    functional
+                                    (combinational)                      seven after it                                   under a stall
+   perfusion pixel capture   128    one flop                             the cycle after a pixel read           0.0030    power-only
+   perfusion read-out        399    state decode                         the drain and read-out states          0.0963    power-only
+   ========================  =====  ===================================  =====================================  ========  ==========
+
+The result FIFO's entry enables and the accumulator's are combinational, because a push and an accumulator step are decided in their own cycle (the estimator's output word and the perfusion handshake). The gate's latch holds the enable while the clock is high, and the enable path has the whole low phase and more. The lane root gate's enable was an OR of flip-flops in release 1.0 and is now one flip-flop that opens in exactly the same cycles. The lanes' stages A, B and D (about 43 flip-flops each) stay on the lane root gate, since a gate of their own would save about 0.1 mW a lane.
+
+A gate whose registers only hold values that no later stage reads until they load again is power-only. A mutant that holds its enable high then changes nothing at the ports, and the locked bench cannot see it. Release 1.0 already had two such survivors (mutants 90 and 108). Sign-off's mutant check on the release 1.1 RTL catches 26 of 30 in the full draw, exactly its bar, and 18 of 20 of the control draw against a bar of 14. The internal gate checks (``make internal-checks``) judge every gate against its schedule, and each rule has a planted mutant that it must catch (``make internal-checks-bad``).
+
+What stays as it is:
+
+- The SRAMs enable only on an access, and an idle macro's clock draws at most about 37 uW, so they are not a lever.
+- The ``apb_clk`` tree draws 0.35 mW with its registers.
+- The free registers on ``clk`` (stream input, sweep control, result port pointers, register snapshots) act in every cycle or must act during a stall.
+- The trunk, spine and H arms keep ``buf_16``, since their wires are up to 800 um long on Metal4 and Metal5.
+
+Clock tree sizing
+~~~~~~~~~~~~~~~~~
+
+The tree is sized by level and load (Clock tree). On release 1.0's placement, OpenROAD's estimate of the clock network's power at the typical corner, with the default activity on every clock net, fell from 54.2 to 25.9 mW with the same tree structure, while slow-corner insertion at Metal4 and Metal5 RC rose from 2.436 to 2.521 ns and skew from 0.386 to 0.500 ns (runs/power-1.rst). The tree builder's buffers are 22.3 mW of the 25.9.
+
+Expected savings
+~~~~~~~~~~~~~~~~
+
+These figures are our own estimate from release-1.0's per-instance power, taking each flip-flop with its share of the tree (about 10.5 to 13 uW for each cycle it is clocked) and each gate's open fraction from ``make activity``. They are not a measurement.
+
+.. table:: Estimated savings (own estimate, mW)
+
+   ==================================  ========
+   Lever                               Estimate
+   ==================================  ========
+   estimator gated to its words        29
+   result FIFO entries gated           10
+   lane capture, products and sums     15
+   perfusion sub-groups                9
+   clock tree sizing                   about 14
+   ==================================  ========
+
+Each lever is judged with sign-off's power check on the routed database ahead of the ECO (``make power-trial``), which extracts its own parasitics. The check cannot run on an unrouted database.
 
 Power grid
 ----------
