@@ -69,8 +69,14 @@ if {[catch {
     read_spef $spef
     set parasitics "read from $spef"
   } else {
-    estimate_parasitics -placement
+    # Before routing, CLOCK_WIRE=metal45 estimates clock wire at Metal4 and Metal5 RC, as the clock rule routes it;
+    # the platform's clock wire (2.49 ohm/um) reads long arms up to 0.4 ns late.
     set parasitics "estimated from placement"
+    if {[info exists ::env(CLOCK_WIRE)] && $::env(CLOCK_WIRE) eq "metal45"} {
+      set_wire_rc -clock -layers {Metal4 Metal5}
+      append parasitics ", clock wire at Metal4 and Metal5 RC"
+    }
+    estimate_parasitics -placement
   }
 } message]} {
   emit "FAIL: clock skew at the $corner corner, could not be set up: $message"
