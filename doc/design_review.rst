@@ -248,31 +248,31 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
      - ``trunk.tcl`` names a group two levels above its clock gate, so sixteen FIFO entry gates or a lane's stage gates share one name. Every group is built on the last one's sinks, the last entry sits behind sixteen chains far past 3.0 ns, and the others drive 64 flops straight from the gate against a fanout limit of 8.
      - Groups are named by their gate's ``cfp_clock_gate`` instance, and the tree builder works below each gate.
      - ``make clock-skew`` after the tree and on the routed block, sign-off's fanout check
-     - open
+     - tree built (power-1: 26 groups, 0.452 ns skew at Metal4 and Metal5 RC); routed skew open
    * - P2
      - serious
      - The trunk script counts 0.10 ns a pad and the ECO inserts and removes pads on the same figure. A delay cell of about 0.58 ns in place of a ``buf_16`` pad turns lane 0's eight pads into 4.6 ns.
      - Pads stay near 0.1 ns, or the stage delay, pad cell and removal guard follow from the chosen cell.
      - ``make clock-skew`` at every corner
-     - open
+     - pass at the tree (power-1: 0.100 to 0.102 ns a ``buf_2`` pad); routed figure open
    * - P3
      - serious
      - A gate stuck open in front of registers that keep their own load enable changes nothing that the locked bench sees. Release 1.0's power-only mutants 90 and 108 already survive, and the bars leave one spare in the 30 and three in the 20.
      - Registers behind a new gate load on every open edge, with no second enable. The plan counts the enables that stay power-only against the spares.
      - sign-off's ``mutants`` check on the changed RTL
-     - open
+     - pass (26 of 30 at a bar of 26, 18 of 20 at a bar of 14); no spare left
    * - P4
      - minor
      - Decaps are CORE SPACER cells, so ``remove_fillers`` in the ECO and the trunk passes deletes them, and the refill uses only the fill cells.
      - Decaps are placed locked, clear of the padded cells' side sites.
      - count of decaps in the final database
-     - open
+     - trial on release-1.0's routed database: 62,943 decaps kept through ``remove_fillers``; the final database's count is open
    * - P5
      - minor
      - Sign-off's power check extracts parasitics and stops on a database without routes.
      - Each lever is judged on the detail-routed database before the ECO, and an own estimate is marked as one.
      - power-1 record
-     - open
+     - pass (power-1: 62.67 mW routed, against 128.17 mW for release-1.0 at the same point)
    * - P6
      - minor
      - The SRAMs enable only on an access, and their idle clock energy is at most about 37 uW a macro.
@@ -284,28 +284,28 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
      - The estimator gate check fails whenever the gate is closed with the result port empty, which becomes its normal state between sweeps, and the stream tracker expects exactly the lanes' gates plus two.
      - Both checks are rewritten for the new gates, each with a planted mutant that it must catch.
      - ``make internal-checks``, ``make internal-checks-bad``
-     - open
+     - pass (15 runs; every planted mutant fails with its own rule's message)
    * - P8
      - minor
      - Global routing runs with ``-allow_congestion`` under a comment about a few hundred gcells of overflow that release 1.0 no longer has, so a new overflow would pass on to the detailed router unnoticed.
      - The switch is off, so overflow after the congestion iterations stops the flow.
      - global route of the release run
-     - open
+     - pass (power-1: no overflow after the congestion iterations; 0.9 adjustments stop the flow with GRT-0116)
    * - P9
      - minor
      - ``SKIP_CTS_REPAIR_TIMING = 1`` stands in the flow settings without a reason.
      - The reason is given where it is set.
      - none needed
-     - open
+     - closed, the reason is in ``flow/config.mk``
    * - P10
      - minor
      - The trunk passes follow the ECO's last timing repair, and nothing repairs what they cost (release-1.0: +0.065 to +0.063 ns).
      - A stated setup margin in the last round, or repair after the passes.
      - sign-off's setup slack against the ECO's last figure
-     - open
+     - the ECO stops unless 0.02 ns remain (``ECO_TRUNK_MARGIN``); open until the release run
    * - P11
      - minor
      - The lane clock gate's enable is an OR of flip-flop outputs, not one flip-flop as the plan asks.
      - One flip-flop, or the reason against it in the plan.
      - ``make internal-checks``
-     - open
+     - pass (one flip-flop, opening in the same cycles as before; ``make activity``)

@@ -231,18 +231,18 @@ Release 1.0 drew 130.09 mW on the sustained workload at the typical corner (sign
 
 .. table:: Release 1.0 clock network by part (mW, release-1.0)
 
-   ==========================================  ====================  =====
-   Part                                        Cells                 mW
-   ==========================================  ====================  =====
-   trunk, spine, H arms, fans, branches, taps  146 ``buf_16``        3.74
-   skew pads (trunk script and ECO)            110 ``buf_16``        2.13
-   fanout splits of the ECO                    47 ``buf_16``         1.95
-   tree builder, levels above the leaves       262 ``buf_16``        9.43
-   tree builder, leaf level                    1,415 ``buf_16``      30.22
-   tree builder, dummy loads                   622, mostly inverters 2.24
-   ``apb_clk`` tree                            41 ``buf_16``         0.20
-   gates, stand-ins, rule splits               24                    0.19
-   ==========================================  ====================  =====
+   ==========================================  ======================  =====
+   Part                                        Cells                   mW
+   ==========================================  ======================  =====
+   trunk, spine, H arms, fans, branches, taps  146 ``buf_16``          3.74
+   skew pads (trunk script and ECO)            110 ``buf_16``          2.13
+   fanout splits of the ECO                    47 ``buf_16``           1.95
+   tree builder, levels above the leaves       262 ``buf_16``          9.43
+   tree builder, leaf level                    1,415 ``buf_16``        30.22
+   tree builder, dummy loads                   622, mostly inverters   2.24
+   ``apb_clk`` tree                            41 ``buf_16``           0.20
+   gates, stand-ins, rule splits               24                      0.19
+   ==========================================  ======================  =====
 
 The tree builder used ``buf_16`` at every level, because it was given no buffer list. Its leaves drive 5.9 sinks on average, a load that a much smaller buffer drives within the slew limit.
 
@@ -253,29 +253,76 @@ Register clocks
 
 Release 1.1 puts each group of registers that holds for long stretches behind a gate of its own. The gates follow the pipeline schedule, so each opens exactly in the cycles in which its registers must load, and the registers behind a gate load on every open edge with no second enable. A gate stuck open then changes data wherever the held value is read later. Every gate is a ``cfp_clock_gate`` with ``scan_en`` holding it open, and each hangs on ``clk`` directly, at the root of its group, so that the whole tree below it stops. No gate sits behind another, which would put its registers a gate and a leaf cluster later than every other sink. The perfusion unit's sub-gates were first drawn behind its root gate, and each of their enables implies the root's in the same cycle, so they moved onto ``clk`` with no change of the edges that their registers take (``tb/cfp_gate_check.sv`` fails any of them open while the root is shut).
 
-.. table:: Clock gates of release 1.1 (open fraction on the workload, ``make activity``)
+.. list-table:: Clock gates of release 1.1 (open fraction on the workload, ``make activity``)
+   :header-rows: 1
+   :widths: 18 7 22 33 9 11
 
-   ========================  =====  ===================================  =====================================  ========  ==========
-   Gate (instances)          Flops  Enable                               Opens for                              Open      Stuck open
-   ========================  =====  ===================================  =====================================  ========  ==========
-   estimator                 3,326  one flop, ``pipe_open``              the capture edge of a read word        0.2015    power-only
-                                                                         through the edge that clears the              when idle
-                                                                         output word, 34 edges a word
-   result FIFO entry (16)    64     push to that entry (combinational)   the edge of a push to the entry        0.0123    functional
-   lane root (4)             134    one flop                             a port word, a valid stage, a sweep    0.7972    power-only
-                                                                         read or its capture
-   lane capture (4)          128    one flop                             edge A+2 of an inverted sample, and    0.22-0.24 power-only
-                                                                         a sweep read's capture
-   lane products (4)         216    one flop                             edge A+4 from pulse 3 on, A+3 at       0.1952    power-only
-                                                                         pulse 3
-   lane sums (4)             121    one flop                             edge A+5                               0.1464    power-only
-   perfusion root            0      one flop                             arm to the end of read-out (pixel      0.9117    power-only
-                                                                         SRAM clocks)
-   perfusion accumulator     533    step with an item or a busy stage    the step that takes an item and the    0.1965    functional
-                                    (combinational)                      seven after it                                   under a stall
-   perfusion pixel capture   128    one flop                             the cycle after a pixel read           0.0030    power-only
-   perfusion read-out        399    state decode                         the drain and read-out states          0.0963    power-only
-   ========================  =====  ===================================  =====================================  ========  ==========
+   * - Gate (instances)
+     - Flops
+     - Enable
+     - Opens for
+     - Open
+     - Stuck open
+   * - estimator
+     - 3,326
+     - one flop, ``pipe_open``
+     - the capture edge of a read word through the edge that clears the output word, 34 edges a word
+     - 0.2015
+     - power-only when idle
+   * - result FIFO entry (16)
+     - 64
+     - push to that entry (combinational)
+     - the edge of a push to the entry
+     - 0.0123
+     - functional
+   * - lane root (4)
+     - 134
+     - one flop
+     - a port word, a valid stage, a sweep read or its capture
+     - 0.7972
+     - power-only
+   * - lane capture (4)
+     - 128
+     - one flop
+     - edge A+2 of an inverted sample, and a sweep read's capture
+     - 0.22-0.24
+     - power-only
+   * - lane products (4)
+     - 216
+     - one flop
+     - edge A+4 from pulse 3 on, A+3 at pulse 3
+     - 0.1952
+     - power-only
+   * - lane sums (4)
+     - 121
+     - one flop
+     - edge A+5
+     - 0.1464
+     - power-only
+   * - perfusion root
+     - 0
+     - one flop
+     - arm to the end of read-out (pixel SRAM clocks)
+     - 0.9117
+     - power-only
+   * - perfusion accumulator
+     - 533
+     - step with an item or a busy stage (combinational)
+     - the step that takes an item and the seven after it
+     - 0.1965
+     - functional under a stall
+   * - perfusion pixel capture
+     - 128
+     - one flop
+     - the cycle after a pixel read
+     - 0.0030
+     - power-only
+   * - perfusion read-out
+     - 399
+     - state decode
+     - the drain and read-out states
+     - 0.0963
+     - power-only
 
 The result FIFO's entry enables and the accumulator's are combinational, because a push and an accumulator step are decided in their own cycle (the estimator's output word and the perfusion handshake). The gate's latch holds the enable while the clock is high, and the enable path has the whole low phase and more. The lane root gate's enable was an OR of flip-flops in release 1.0 and is now one flip-flop that opens in exactly the same cycles. The lanes' stages A, B and D (about 43 flip-flops each) stay on the lane root gate, since a gate of their own would save about 0.1 mW a lane.
 
@@ -392,7 +439,7 @@ The detailed router has one layer range for all nets, so a trunk net routed with
    markers      the signal nets of the first pass's markers routed again on Metal2 to Metal5           20
    again        only if rule a still fails: the trunk nets with exceptions routed again on Metal4      8
                 and Metal5, the rest of the trunk and the signal nets within 30 um held
-   signals      only if markers remain: their signal nets again around the held trunk                 20
+   signals      only if markers remain: their signal nets again around the held trunk                  20
    finish       antenna repair as in the ECO where a pass broke the ratio, then fill                   1
    ===========  =====================================================================================  ==========
 
