@@ -332,9 +332,9 @@ activity:
 	cat $(ACTIVITY_DIR)/activity.rst
 
 # the whole level from a clean checkout: layout, sign-off and the project's own checks (outside CI)
-OWN_CHECKS = scan-shift reset-xcheck utilization clock-skew current-density compliance internal-checks
+OWN_CHECKS = scan-shift reset-xcheck utilization clock-skew current-density compliance internal-checks power-breakdown
 OWN_BAD = scan-shift-bad reset-xcheck-bad utilization-bad clock-skew-bad current-density-bad compliance-bad \
-	internal-checks-bad strip-bad
+	internal-checks-bad strip-bad power-breakdown-bad
 .PHONY: signoff own-checks own-checks-bad
 signoff: eco
 	status=0; start=$$(date +%s); \
