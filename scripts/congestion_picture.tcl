@@ -3,12 +3,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 
-# first global route as in flow/route/global_route.tcl, no repair
+# First global route as in flow/route/global_route.tcl, no repair. The flow stops on overflow; the picture goes
+# on, since it is wanted most where the route overflows.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_picture.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+  {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 
 # The router leaves its last capacity and usage per gcell in the database. Both count the blocked tracks, so
 # usage over capacity is the fraction of the gcell's tracks taken, and usage above capacity is overflow.
