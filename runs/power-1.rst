@@ -91,7 +91,14 @@ Routing
 
 Global routing needed all 15 congestion iterations and then ended with no overflow on any layer, without
 ``-allow_congestion``. After its repair the flow's estimate of setup slack was -0.64 ns (-10.08 ns total), where
-it read -1.73 ns before. The detailed route ended with 0 violations in 1,822 s at 12 threads, and nine nets stay
+it read -1.73 ns before. ``make congestion-picture`` on the tree's database shows Metal5 in the middle and lane bands mostly full and none of
+its 379 x 238 gcells over capacity.
+
+.. image:: metal5_power-1.png
+   :width: 480
+   :alt: Metal5 usage over capacity per gcell after the first global route of power-1's tree database
+
+The detailed route ended with 0 violations in 1,822 s at 12 threads, and nine nets stay
 over the antenna ratio for the ECO's rounds (release-1.0: five to eight).
 
 The decap step placed 64,060 ``sg13g2_decap_8`` and 2,886 ``sg13g2_decap_4`` in 0.835 mm2 of the 1.819 mm2 of
