@@ -107,9 +107,36 @@ whitespace, and left 54.1% of it free for the ECO. From the kit's typical Libert
 for them. A simulation of the kit's SPICE netlists with its typical models gave 35.5 fF and 17.9 fF a cell,
 about 2.3 nF in all. That is our own figure.
 
+ECO, first attempt
+------------------
+
+``make final`` and then the ECO's rounds ran on the routed database (``make eco-run`` at 12 threads). Round 1 kept
+all 66,946 decaps through ``remove_fillers`` and, at the kit's extraction, read:
+
+.. code-block:: text
+
+   [INFO FLW-0990] round 1, routed, slow corner: setup WNS -0.389 TNS -6.881, hold WNS -0.058 TNS -0.060
+   [INFO FLW-0990] round 1, routed, fast corner: setup WNS 2.594 TNS 0.000, hold WNS -0.005 TNS -0.005
+   [INFO FLW-0983] 8 clock pads removed
+   [INFO FLW-0973] 11 clock pads added ahead of early taps
+   [INFO FLW-0990] round 1, after repair, slow corner: setup WNS -0.233 TNS -1.798, hold WNS 0.231 TNS 0.000
+   [INFO FLW-0990] round 1, after repair, fast corner: setup WNS 2.798 TNS 0.000, hold WNS 0.100 TNS 0.000
+   [INFO DPL-0035]  g_lane\[1\].u_lane/depth_a\[2\]$_DFF_PN0_
+   [INFO DPL-0035]  u_perfusion/u_accumulator/read_address\[8\]$_DFF_PN0_
+   [ERROR DPL-0036] Detailed placement failed.
+
+Release-1.0's routed database read -0.834 ns at the same point. The pads were removed over sinks at 3.065 ns and
+less, and the latest sink after them was at 2.928 ns, with the earliest taps at 2.22 ns before the new pads.
+
+The legalization failed. The ECO locks every unchanged cell and moves only new and resized ones, and the decaps
+were locked too. Two resized flip-flops then found no gap wide enough, since the decaps leave only 10 sites beside
+each cell and 13 after every six decaps. The ECO now legalizes with the decaps free to move and locks them again
+afterwards (``legalize_among_decaps`` in ``flow/route/fill.tcl``). A decap has only supply pins on Metal1, so a
+moved one needs no wire. The ECO was started again from round 1 with that change.
+
 What was not run
 ----------------
 
-The ECO, the trunk passes, sign-off's other checks and the own checks did not run on this build. The tree's skew
+The ECO's later rounds, the trunk passes, sign-off's other checks and the own checks had not run on this build when this record was written. The tree's skew
 on the routed database and the setup and hold slack at sign-off are therefore open, as are current density, IR drop
 and the compliance rules at the new workload.

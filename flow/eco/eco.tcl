@@ -702,7 +702,7 @@ foreach inst [$block getInsts] {
   }
 }
 source [file join $::env(FLOW_DIR) rules padding.tcl]
-detailed_placement
+legalize_among_decaps $block
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

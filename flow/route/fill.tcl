@@ -25,3 +25,25 @@ proc remove_fill {block} {
   }
   utl::info FLW 1035 "fill removed, $kept decap cells kept"
 }
+
+# Legalization with the decaps free to move, then locked again. With the decaps locked as well, two resized
+# flops of power-1's first ECO round found no room (DPL-0036), since the decaps leave only narrow gaps.
+proc legalize_among_decaps {block} {
+  set decaps {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      lappend decaps $inst
+    }
+  }
+  set before [lmap inst $decaps {$inst getLocation}]
+  detailed_placement
+  set moved 0
+  foreach inst $decaps location $before {
+    $inst setPlacementStatus LOCKED
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  }
+  utl::info FLW 1036 "$moved of [llength $decaps] decap cells moved in legalization"
+}
