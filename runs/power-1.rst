@@ -132,7 +132,28 @@ The legalization failed. The ECO locks every unchanged cell and moves only new a
 were locked too. Two resized flip-flops then found no gap wide enough, since the decaps leave only 10 sites beside
 each cell and 13 after every six decaps. The ECO now legalizes with the decaps free to move and locks them again
 afterwards (``legalize_among_decaps`` in ``flow/route/fill.tcl``). A decap has only supply pins on Metal1, so a
-moved one needs no wire. The ECO was started again from round 1 with that change.
+moved one needs no wire.
+
+The ECO then ran again from round 1. The legalization passed in every round, moving 2,316, 909 and 500 of the
+66,946 decaps.
+
+.. table:: ECO rounds at the kit's extraction, slow setup and fast hold WNS (ns)
+
+   =====  ================  ================  ============  =================  ===================
+   Round  routed            after repair      hold buffers  pads added         decaps moved
+   =====  ================  ================  ============  =================  ===================
+   1      -0.389 / -0.005   -0.233 / +0.100   84            11 at taps, 24     2,316
+                                                            at leaves
+   2      -0.892 / -0.058   -0.094 / +0.100   28            160 at taps, 24    909
+                                                            at leaves
+   3      -0.081 / +0.074   -0.004 / +0.100   38            9 at leaves        500
+   =====  ================  ================  ============  =================  ===================
+
+Round 1 removed 8 pads over sinks later than 2.75 ns. In round 2, where the first round's route took every clock
+net below the trunk onto Metal2 to Metal5, the latest sink read 3.347 ns and the earliest taps about 2.6 ns, and
+160 pads went ahead of early taps. Release-1.0's trunk passes, which route the trunk again on Metal4 and Metal5,
+took its insertion down to 2.737 ns. Whether they do the same here had not been seen when this record was written.
+
 
 What was not run
 ----------------
