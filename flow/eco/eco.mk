@@ -18,7 +18,7 @@ ECO_MARGINS ?= 50 50 50
 # setup margin of repair_timing in ns, a round each: 0.15 in the last of four rounds left +0.050 ns at sign-off;
 # with two rounds the last starts further off and moves more nets
 ECO_SETUP_MARGINS ?= 0.2 0.2 0.2
-# setup slack in ns kept on the outputs of registers whose leaf gets pads for a capture short of 0.1 ns
+# setup slack in ns kept on the outputs of registers whose leaf or tap gets a pad
 ECO_CAPTURE_MARGIN ?= 0.2
 # hold margin of repair_timing in ns, over the flow's 0.05 ns
 ECO_HOLD_MARGIN ?= 0.1

@@ -324,7 +324,11 @@ proc insert_clock_pad {block buffer} {
   incr ::clock_pads_added
   return $pad
 }
-proc pad_early_taps {block goal passes} {
+# A pad ahead of a tap also delays every path that the tap's registers launch. In power-1 the second round's
+# latest sink (3.347 ns, before the trunk passes) drew four pads ahead of lane 1's products tap, and its adder
+# path into the sums registers then missed setup by 0.112 ns in every later round. A tap gets a pad only while
+# the setup slack of its registers' outputs keeps the repair's margin over the pad's delay.
+proc pad_early_taps {block goal margin passes} {
   set late_derate 1.05
   set pad_delay [clock_pad_delay $block $late_derate]
   set sinks [all_registers -clock clk -clock_pins]
@@ -351,9 +355,21 @@ proc pad_early_taps {block goal passes} {
         set early [expr {min($early, $arrival)}]
         set late [expr {max($late, $arrival)}]
       }
-      if {$early < $latest - $goal && $late + $pad_delay <= $latest} {
-        lappend padded [list $name $early]
+      if {$early >= $latest - $goal || $late + $pad_delay > $latest} {
+        continue
       }
+      set launch 1e9
+      foreach pin $pins {
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          set launch [expr {min($launch, [get_property $output slack_max])}]
+        }
+      }
+      if {$launch < $margin + $pad_delay} {
+        utl::info FLW 1039 [format "tap %s not padded: earliest sink %.3f ns, launch slack %.3f ns" \
+          $name $early $launch]
+        continue
+      }
+      lappend padded [list $name $early]
     }
     foreach entry $padded {
       lassign $entry name early
@@ -522,7 +538,7 @@ if {[env_var_exists_and_non_empty ECO_SKEW_GOAL]} {
       read_spef -corner $corner [dict get $spef_files $corner]
     }
   }
-  utl::info FLW 973 "[pad_early_taps $block $::env(ECO_SKEW_GOAL) 4] clock pads added ahead of early taps"
+  utl::info FLW 973 "[pad_early_taps $block $::env(ECO_SKEW_GOAL) $::env(ECO_CAPTURE_MARGIN) 4] clock pads added ahead of early taps"
 }
 # A removed pad hands its loads to the driver above it, which can then exceed the limit (signoff-2: a leaf at 9).
 if {$round == 1} {
