@@ -87,11 +87,11 @@ Its route and antenna repair (92 nets after the route, then 2, 1 and 1, the last
    [ERROR FLW-1037] setup slack -1.380 ns at the slow corner, under the 0.020 ns kept for the trunk passes
 
 Two endpoints fail, lane 1's ``new_power[13]`` and ``[12]``, and the third-worst passes at +0.07 ns. Their path
-from ``power_sum[1]`` runs through a chain of 96 ``sg13g2_buf_1`` named ``u_add/rebuffer414*``, about 0.1 ns
-each, the chains that the flow's setup repair is known to build on lane adds. The round's own report after
-repair read +0.186 ns, and no line of the round's log names these cells, so where the chain was made was not
-found. The chain bypass that each later round runs ahead of its repair does not run after the last round's
-repair.
+from ``power_sum[1]`` runs through a chain of 48 ``sg13g2_buf_1`` named ``u_add/rebuffer414*``, about 0.1 ns
+each, the chains that the flow's setup repair is known to build on lane adds. Round 4's setup repair inserted 53
+buffers (RSZ-0040) and its last line read +0.186 ns, as did the round's report after repair, so that report did
+not see the chain's delay. Why was not found. The chain bypass that each later round runs ahead of its repair
+does not run after the last round's repair.
 
 Outcome
 -------
@@ -100,7 +100,7 @@ The pad rule stays: with it the third round ends at -0.006 ns where power-1's en
 is not taken into the flow, since its only run failed on the chain. ``make signoff`` still stops at FLW-1037, so
 release 1.1 has no clean build yet. Open:
 
-- the chain of 96 rebuffers after round 4's repair, to be found and kept out, or bypassed after the last repair;
+- the chain of 48 rebuffers after round 4's repair, to be found and kept out, or bypassed after the last repair;
 - the 0.1 to 0.14 ns that each round's route moves setup, against a repair that reaches 0.11 to 0.19 ns of its
   0.2 ns margin;
 - the trunk passes, sign-off and the project's checks did not run on this ECO. Skew after the trunk passes is
