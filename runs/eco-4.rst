@@ -90,8 +90,9 @@ Two endpoints fail, lane 1's ``new_power[13]`` and ``[12]``, and the third-worst
 from ``power_sum[1]`` runs through a chain of 48 ``sg13g2_buf_1`` named ``u_add/rebuffer414*``, about 0.1 ns
 each, the chains that the flow's setup repair is known to build on lane adds. Round 4's setup repair inserted 53
 buffers (RSZ-0040) and its last line read +0.186 ns, as did the round's report after repair, so that report did
-not see the chain's delay. Why was not found. The chain bypass that each later round runs ahead of its repair
-does not run after the last round's repair.
+not see the chain's delay. Round 3's routed database holds none of the chain's cells and round 4's holds them,
+so round 4's repair built the chain. Why its timing missed them was not found. The chain bypass that each
+later round runs ahead of its repair does not run after the last round's repair.
 
 Outcome
 -------
@@ -103,8 +104,84 @@ release 1.1 has no clean build yet. Open:
 - the chain of 48 rebuffers after round 4's repair, to be found and kept out, or bypassed after the last repair;
 - the 0.1 to 0.14 ns that each round's route moves setup, against a repair that reaches 0.11 to 0.19 ns of its
   0.2 ns margin;
-- the trunk passes, sign-off and the project's checks did not run on this ECO. Skew after the trunk passes is
-  not known: lane 0's products taps stayed unpadded at 2.22 ns in round 1 with the latest sink at 2.93 ns.
+- the clock tree at the slow corner, below.
 
 The stopped release build's stages took 92 s (synthesis), 41 s (floorplan), 552 s (placement), 300 s (clock
 tree), 2,045 s (route) and 306 s (final) at 12 threads. Its ECO results were deleted for this run, which used its ``6_final.odb``.
+
+Trunk passes and clock tree
+---------------------------
+
+The trunk passes (``make eco-trunk`` with its report and GDS, 12 threads, 28 min) then ran on the third round's routed database, the one
+that stopped at -0.006 ns, to see the tree that this ECO leaves:
+
+.. code-block:: text
+
+   [INFO FLW-0990] after the trunk passes, slow corner: setup WNS -0.008 TNS -0.008, hold WNS 0.208 TNS 0.000
+   [INFO FLW-0990] after the trunk passes, fast corner: setup WNS 2.641 TNS 0.000, hold WNS 0.063 TNS 0.000
+
+``make clock-skew`` on the result fails at the slow corner:
+
+.. table:: Insertion and skew of ``clk`` over all sinks after the trunk passes (ns)
+
+   ======  ===========  ========  ============  ===========
+   Corner  earliest     latest    spread        release-1.0
+   ======  ===========  ========  ============  ===========
+   slow    2.524        3.326     0.802 (fail)  2.737 / 0.444
+   typ     1.624        2.109     0.485         1.810 / 0.317
+   fast    1.093        1.441     0.349         1.302 / 0.261
+   ======  ===========  ========  ============  ===========
+
+The latest sink is lane 1's ``new_exponent[0]`` behind the sums gate, and the two pixel memories are 0.39 and
+0.41 ns ahead of the register mean, where 0.3 ns is allowed. The sums group's path shows why, from the routed
+extraction of power-1's third round:
+
+.. code-block:: text
+
+   8 pads (sg13g2_buf_2) ahead of the gate                    0.80 ns
+   u_sums_clock_gate/u_cell/GCLK (sg13g2_slgcp_1), 4 loads, 0.104 pF, slew 0.657 ns   0.545 ns
+   eco_clock_split_4 (sg13g2_buf_8), then the leaf            0.354 + 0.162 ns
+
+In lanes 1 and 3 the tree builder left the sums gate's first buffer over the fanout limit, and the ECO's split put
+three ``buf_8`` beside it on the gate's output (``eco_clock_split_3`` to ``5`` and ``31`` to ``33``), so that the
+gate cell drives four of them. Lanes 0 and 2 drive one, as all four did ahead of the ECO. The trunk script's pads ahead of the gate were
+sized for the shorter tree that it predicted below it. The gate at the slow corner costs far more than at the
+typical one (3.326 against 2.109 ns, a ratio of 1.58 where release-1.0 had 1.51).
+
+A tree that passes needs the gate to drive one buffer, the tree below each gate within the fanout limit without
+the ECO's split, and pads derived from the tree that is built. None of this was tried.
+
+Sign-off on the trial
+---------------------
+
+``signoff run`` (12 threads, 18 min) on the database after the trunk passes, with its own ``--out``, gives
+SIGNOFF FAIL with 27 checks passed. It is a trial on a database whose ECO stopped, not a build of one commit.
+
+.. table:: Sign-off's figures after the trunk passes, against release-1.0
+
+   ========================================  ======================  ======================
+   Figure                                    release-1.0             eco-4 trial
+   ========================================  ======================  ======================
+   power at the workload (mW)                130.09                  63.99 (goal 90: pass)
+   clock, registers, SRAMs, combinational    50.13, 42.47, 19.90,    11.78, 16.89, 19.31,
+   (mW)                                      17.59                   16.01
+   leakage (mW)                              0.02                    0.07
+   setup slack, func slow / typ / fast (ns)  +0.063 / +2.503 /       -0.008 / +1.854 /
+                                             +3.332                  +2.674
+   hold slack, func slow / typ / fast (ns)   +0.240 / +0.128 /       +0.208 / +0.141 /
+                                             +0.065                  +0.063
+   static IR drop, worst rail                0.175%                  0.12% (1.42 mV)
+   cell area (um2), synthesized cells        1.5252e6, 95,162        1.4658e6, 92,048
+   wire length (um)                          5.215e6                 5.226e6
+   ========================================  ======================  ======================
+
+The three failures:
+
+- ``slack``: one endpoint, lane 0's ``power_sum[21]`` at -0.008 ns (slow), the path that stopped the ECO.
+- ``clocks``: the clock slew at 8 of 8,560 pins in the estimator reaches 151.37 ps at the typical corner, over
+  150 ps, in both modes.
+- ``record``: power, cell area, synthesized cells and excepted endpoints differ from release-1.0's record, as
+  release 1.1 means them to. ``--record`` renews it at the release.
+
+DRC, LVS with the 66,946 decaps, antennas, IR drop, the grid, routing, equivalence and every RTL check pass. The
+project's current-density and compliance checks did not run on this database.
