@@ -183,5 +183,15 @@ The three failures:
 - ``record``: power, cell area, synthesized cells and excepted endpoints differ from release-1.0's record, as
   release 1.1 means them to. ``--record`` renews it at the release.
 
-DRC, LVS with the 66,946 decaps, antennas, IR drop, the grid, routing, equivalence and every RTL check pass. The
-project's current-density and compliance checks did not run on this database.
+DRC, LVS with the 66,946 decaps, antennas, IR drop, the grid, routing, equivalence and every RTL check pass.
+
+Two of the project's checks then ran on the same database, with sign-off's IR results of this run:
+
+- ``make compliance`` passes rules a (0 exceptions on 1,050 trunk nets) and c (0 shapes on 1,023 reserved
+  tracks) and fails rule b with 83 exceptions among 10,114 padded cells. Each one that it lists is a decap
+  abutting a lane flop or a cell of five or more pins (``decap_9703`` against ``g_lane[0].u_lane/sample_b[28]``,
+  gap 0.00 um). The ECO's legalization lets decaps move, and the padding of the padded cells does not keep them
+  off. Whether any stem from the decap step ahead of the ECO was not checked.
+- ``make current-density`` could not measure, so it fails:
+  ``ValueError: VDD rail at y 1632.96: fed 0.0139 mA, 0.0129 mA drawn``. Its own balance of one rail's current
+  does not close on this database. The cause was not examined.
