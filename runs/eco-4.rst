@@ -191,7 +191,8 @@ Two of the project's checks then ran on the same database, with sign-off's IR re
   tracks) and fails rule b with 83 exceptions among 10,114 padded cells. Each one that it lists is a decap
   abutting a lane flop or a cell of five or more pins (``decap_9703`` against ``g_lane[0].u_lane/sample_b[28]``,
   gap 0.00 um). The ECO's legalization lets decaps move, and the padding of the padded cells does not keep them
-  off. Whether any stem from the decap step ahead of the ECO was not checked.
+  off. On ``6_final.odb`` ahead of the ECO the same check counts 47. The first eight listed
+  are antenna diodes, which the ECO's first round legalizes with the padding, and the rest were not read.
 - ``make current-density`` could not measure, so it fails:
   ``ValueError: VDD rail at y 1632.96: fed 0.0139 mA, 0.0129 mA drawn``. Its own balance of one rail's current
   does not close on this database. The cause was not examined.
