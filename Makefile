@@ -214,6 +214,12 @@ current-density-bad:
 	! $(CURRENT_DENSITY) --ir $(OWN)/current_density_bad/ir --power $(SIGNOFF_IR)/../power/instances.tsv --no-margin \
 		--scratch $(OWN)/current_density_bad/run --report $(OWN)/current_density_bad_scaled.txt
 	grep -q '^FAIL: current density (VDD Metal1 at' $(OWN)/current_density_bad_scaled.txt
+	! $(CURRENT_DENSITY) --ir $(OWN)/current_density_bad/ir_via_high --power $(SIGNOFF_IR)/../power/instances.tsv \
+		--no-margin --scratch $(OWN)/current_density_bad/run --report $(OWN)/current_density_bad_via_high.txt
+	grep -q '^FAIL: current density (.*VDD rails at' $(OWN)/current_density_bad_via_high.txt
+	! $(CURRENT_DENSITY) --ir $(OWN)/current_density_bad/ir_via_lost --power $(SIGNOFF_IR)/../power/instances.tsv \
+		--no-margin --scratch $(OWN)/current_density_bad/run --report $(OWN)/current_density_bad_via_lost.txt
+	grep -q '^FAIL could not be measured (ValueError: VDD rail at' $(OWN)/current_density_bad_via_lost.txt
 
 compliance:
 	mkdir -p $(OWN)

@@ -401,21 +401,35 @@ def rail_balance(current_path, voltage_path, power_path, volts, dbu, rails, bloc
             events[rail_at(x, y, f"{voltage_path}:{number}")].append((x, -power[name][1] / volts * 1e3))
     if missing:
         raise ValueError(f"{missing} instances of {voltage_path} have no power in {power_path}")
+    # The solver writes each link's current as a magnitude. Where a rail carries current from one strap's vias
+    # to another's, a Via1 link that takes current up from the rail reads as feeding it, and the rail's links
+    # then sum to more than its cells draw (eco-4: 1.0 uA of 13.9 on one rail). Such a rail is judged by a
+    # bound: at any point the rail carries no more than the smaller of the magnitudes on either side, so at
+    # most half of its links' magnitudes and its cells' draw together. Links that sum to less than the cells
+    # draw cannot come of lost signs, and stop the measurement.
     worst = (0.0, None, None)
+    bounded = 0
     for box, rail_events in events.items():
         rail_events.sort()
         carried = 0.0
         fed = 0.0
+        profile = (0.0, None)
         for x, milliamps in rail_events:
             carried += milliamps
             fed += max(milliamps, 0.0)
-            if abs(carried) > worst[0]:
-                worst = (abs(carried), box, x)
-        if abs(carried) > 1e-3 + 1e-3 * fed:
+            if abs(carried) > profile[0]:
+                profile = (abs(carried), x)
+        drawn = fed - carried
+        if carried < -(1e-3 + 1e-3 * fed):
             raise ValueError(f"{net} rail at y {(box[1] + box[3]) / 2 / dbu:.2f}: fed {fed:.4f} mA, "
-                             f"{fed - carried:.4f} mA drawn")
+                             f"{drawn:.4f} mA drawn")
+        if carried > 1e-3 + 1e-3 * fed:
+            bounded += 1
+            profile = ((fed + drawn) / 2, (box[0] + box[2]) // 2)
+        if profile[0] > worst[0]:
+            worst = (profile[0], box, profile[1])
     milliamps, box, x = worst
-    return milliamps, (box[3] - box[1]) / dbu, (x / dbu, (box[1] + box[3]) / 2 / dbu)
+    return milliamps, (box[3] - box[1]) / dbu, (x / dbu, (box[1] + box[3]) / 2 / dbu), bounded
 
 
 def check_resistance(log, layers):
@@ -516,7 +530,7 @@ try:
             if ratio > 1.0:
                 failures.append(f"{net} {layer} at {ratio:.2f} of its limit at the workload")
         for label, figure, other in (("rails", balance, margin and margin[2]), ("TopMetal1*", bound, margin and margin[1])):
-            milliamps, width, where = figure
+            milliamps, width, where = figure[:3]
             limit = layers["Metal1" if label == "rails" else "TopMetal1"]["limit"]
             ratio = milliamps / width / limit
             row = (f"{label:<10} {limit:>5g} {'':>7} {milliamps:>8.4f} {width:>6.2f} um {milliamps / width:>8.4f} "
@@ -533,6 +547,7 @@ try:
         emit(f"links: {kinds['wire']} on grid wires, {kinds['via pad']} in via rows' pads, {kinds['macro pin']} on SRAM supply pins, {kinds['via']} vias; "
              f"{pin_count} in cell supply pins, not judged (largest {pin_largest:.4f} mA"
              + (f", {margin[4]:.4f} at the default activity)" if margin else ")"))
+        emit(f"rails judged by their bound, their links summing to more than their cells draw: {balance[3]}")
         emit()
     emit("rails: the largest current of any Metal1 rail from its balance, Via1 links in and cells' power out,")
     emit("judged like a segment. TopMetal1 straps are the solver's sources, so their own links carry almost nothing;")
