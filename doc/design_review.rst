@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, and a second review of the plan followed. A third review, of the bands, the estimator fence, the Metal5 budget, the clock budget and the power grid, was given only the requirements and the plan (rows T1 to T10). A fourth, of the staggered rail stacks that replaced the stacks at every rail, was given the same (rows G1 to G6); row G7 was found by the first build with them. Each row gives the failing case that was shown, its severity, the fix now in the design, and the test or run that covers it. The outcome column names the run that last exercised the row. The bench rows were last run in mutants-2, on the frozen RTL.
 
-Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release.
+Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release. Rows P12 to P15 are faults that release 1.1's first trial through the ECO and sign-off showed (``runs/eco-4.rst``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -309,3 +309,27 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
      - One flip-flop, or the reason against it in the plan.
      - ``make internal-checks``
      - pass (one flip-flop, opening in the same cycles as before; ``make activity``)
+   * - P12
+     - major
+     - The tree builder leaves short trees' branching points unbuffered, so twenty roots drove 16 or 32 buffers. The ECO's fanout split then put three copies beside each, and on lanes 1 and 3's sums gates the copies hung on the gate's output: the ``sg13g2_slgcp_1`` drove 0.104 pF, and the slow corner's insertion reached 3.326 ns (limit 3.0).
+     - A root over eight loads gets a level of ``sg13g2_buf_8`` below it in ``flow/cts/post_cts.tcl``, so every gate drives one buffer.
+     - ``make clock-skew``; the ECO's FLW-0987 count
+     - tree-1: 52 level buffers under 20 roots; the ECO's split added 2 buffers, none on a gate (eco-4: 34); slow insertion 3.167 ns and skew 0.636 ns, still over (eco-4: 3.326 and 0.802), the latest sink in the estimator; open
+   * - P13
+     - minor
+     - A leaf cluster spanning 190 um behind an ``sg13g2_buf_2`` had 151 ps of clock slew at the typical corner (limit 150).
+     - Leaves whose net spans more than 100 um take ``sg13g2_buf_4``.
+     - sign-off's clocks check
+     - pass (tree-1: 26 leaves taken to ``buf_4``, no clock pin over 150 ps)
+   * - P14
+     - major
+     - A fourth ECO round's setup repair built a chain of 48 rebuffers that its own report did not see (+0.186 ns after repair, -1.380 ns routed).
+     - The last round repairs without the buffer move; earlier rounds' chains are bypassed at the start of the next.
+     - the ECO's slack after its last route
+     - tree-1: round 2's chains (45 cells on lane 1's add) bypassed in round 3, whose repair went without the buffer move; the ECO still ends at +0.010 ns, under its 0.02 ns margin; open
+   * - P15
+     - minor
+     - The ECO's legalization lets decaps move, and it kept no site between a moved decap and a locked padded cell: 83 rule b exceptions after eco-4's ECO.
+     - A decap within a site of a padded cell is removed after each legalization.
+     - ``make compliance``, rule b
+     - pass (tree-1: 72 decaps removed over the three rounds, rule b 0 exceptions among 10,114 padded instances)

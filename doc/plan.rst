@@ -210,6 +210,8 @@ The tree is built by ``flow/cts/trunk.tcl`` before the tree builder runs. It pla
 
 Buffers are sized by their level and load. The trunk, spine and arms keep ``sg13g2_buf_16`` for their long wires. Fans, branches and taps take the smallest buffer that drives no more than six times its own input capacitance. The skew pads are ``sg13g2_buf_2`` (``CLOCK_PAD_CELL`` in ``flow/config.mk``), which into a copy of itself is as fast as a ``buf_16`` pad, about 0.1 ns at the slow corner, at an eighth of its input capacitance. The script measures the pad delay on its first pad, and the ECO measures it on the pads of the routed block. The tree builder puts ``sg13g2_buf_8`` at its roots and in its levels and ``sg13g2_buf_2`` over its clusters of 8. Release 1.0 had ``buf_16`` throughout, and its clock network took 50.1 mW of the 130 mW at the workload.
 
+Where a tree's sinks span a short region, the tree builder leaves its branching points unbuffered, and its root drives every buffer of the level below, 16 or 32 of them under twenty roots in power-1. The ECO's fanout split then put three copies of such a root beside it, on the output of lanes 1 and 3's sums gates, and the ``sg13g2_slgcp_1`` drove 0.104 pF (0.545 ns, ``runs/eco-4.rst``). After the tree builder, ``flow/cts/post_cts.tcl`` halves such a root's loads along the wider side of their box until each half holds at most eight, with an ``sg13g2_buf_8`` over each half, so that every gate drives one buffer. A leaf cluster whose net spans more than 100 um takes ``sg13g2_buf_4`` in place of ``buf_2``: eco-4's widest cluster, 190 um behind a ``buf_2``, had 151 ps of clock slew at the typical corner (limit 150).
+
 Each clock gate makes a group named after its ``cfp_clock_gate`` instance, so that a unit may hold any number of gates. A gate's region is halved only into halves of at least 64 sinks, and a gate of fewer than 128 sinks is not cut by band either. A gate whose sinks make one tap region is its own tap, and the tree builder works on its gated net, so that a small gate gets no chain of its own. Such gates in one band and within a region's size of each other share one fan, eight at most.
 
 Power

@@ -338,6 +338,7 @@ PARTS = [
     ("gate stand-ins", r"clock_gate_stand_in_"),
     ("leaf splits of the clock rule", r"clock_leaf_split_"),
     ("fanout splits of the ECO", r"eco_clock_split_"),
+    ("level splits below tree builder roots", r"clock_level_split_"),
     ("tree builder", r"clkbuf_"),
     ("tree builder dummy loads", r"clkload\d+$"),
 ]

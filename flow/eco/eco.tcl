@@ -656,8 +656,12 @@ append_env_var long_wire_args CAP_MARGIN -cap_margin 1
 repair_design {*}$long_wire_args
 # The flow leaves rebuffering out of setup repair because it strung chains on the lanes' carry adds. Here it
 # comes last, after sizing and cloning have failed: the pixel memories' read data crosses up to 800 um to its
-# capture flops (closing-1).
-set ::env(SETUP_MOVE_SEQUENCE) "$::env(SETUP_MOVE_SEQUENCE),buffer"
+# capture flops (closing-1). The last round goes without it: nothing bypasses a chain after that round's
+# repair, and eco-4's fourth round strung 48 rebuffers on lane 1's add that its own report did not see (+0.186 ns
+# after repair, -1.380 ns routed).
+if {$round < $rounds} {
+  set ::env(SETUP_MOVE_SEQUENCE) "$::env(SETUP_MOVE_SEQUENCE),buffer"
+}
 repair_timing_helper -setup
 if {[env_var_exists_and_non_empty ECO_CAPTURE_MARGIN]} {
   utl::info FLW 976 "[pad_capture_leaves $block 0.1 $::env(ECO_CAPTURE_MARGIN) $::env(ECO_SKEW_GOAL) 8] clock pads added ahead of capture leaves"

@@ -46,4 +46,44 @@ proc legalize_among_decaps {block} {
     }
   }
   utl::info FLW 1036 "$moved of [llength $decaps] decap cells moved in legalization"
+  utl::info FLW 1042 "[drop_decaps_by_padded $block] decap cells within a site of a padded cell removed"
+}
+
+# The legalizer keeps no site free between a moved decap and a LOCKED padded cell (eco-4: 83 rule b exceptions
+# after the ECO, each a decap against an unchanged flop). Such a decap goes; a decap is only decoupling.
+proc drop_decaps_by_padded {block} {
+  source [file join $::env(FLOW_DIR) rules padded_masters.tcl]
+  set padded [dict create]
+  foreach name [padded_masters] {
+    dict set padded $name 1
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [string match sg13g2_fill_* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst [dict exists $padded [$master getName]] \
+      [string match sg13g2_decap_* [$master getName]]]
+  }
+  set doomed [dict create]
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    foreach left [lrange $cells 0 end-1] right [lrange $cells 1 end] {
+      if {!([lindex $left 3] || [lindex $right 3]) || [lindex $right 0] - [lindex $left 1] >= $site} {
+        continue
+      }
+      foreach cell [list $left $right] {
+        if {[lindex $cell 4]} {
+          dict set doomed [lindex $cell 2] 1
+        }
+      }
+    }
+  }
+  foreach inst [dict keys $doomed] {
+    odb::dbInst_destroy $inst
+  }
+  return [dict size $doomed]
 }
