@@ -132,3 +132,43 @@ of margin and pad), since the sums registers' own outputs run to the sums memory
    * - Cell area, synthesis cells
      - 1.4658e6 um2, 92,048
      - 1.4598e6 um2, 92,048
+
+Own checks
+----------
+
+On the database after the trunk passes (``make -k own-checks`` for scan shift, reset X check, utilization, clock
+skew and current density; compliance and the power breakdown run by their scripts beside it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Check
+     - Verdict
+     - Figures
+   * - clock skew, slow
+     - FAIL
+     - insertion 3.167 ns at ``u_estimator/meta_q[925]``, skew 0.636 ns (limits 3.0, 0.6); SRAMs -0.136 to +0.006 ns
+       from the register mean (eco-4: pixel memories at -0.407 and -0.385, failing)
+   * - clock skew, typical and fast
+     - PASS
+     - 2.120 / 0.524 ns and 1.502 / 0.423 ns
+   * - compliance
+     - PASS
+     - rule a: 0 exceptions on 968 trunk nets; rule b: 0 among 10,114 padded instances (eco-4: 83); rule c: 0
+   * - current density
+     - PASS
+     - worst VDD ratio 0.499, a rail judged by its bound (2 VDD rails bounded); Via1 0.303
+   * - power breakdown
+     - PASS
+     - matches sign-off's figures; the level buffers draw 0.48 mW (52 ``buf_8``), the tree builder's leaf level
+       5.68 mW (1,048 ``buf_8``, 499 ``buf_2``, 26 ``buf_4``)
+   * - scan shift, reset X check, utilization
+     - PASS
+     -
+
+The internal checks and the bad-input checks were not part of this run; the RTL is that of ``c5a9d72``.
+
+A fourth ECO round (3 threads, a trial in a build of its own) started from the third round's database at
++0.015 ns and repaired to +0.068 ns without the buffer move; its route had not finished when this record was
+written.
