@@ -103,7 +103,8 @@ and ``make -k own-checks``, to see the rest of the run. The trunk passes took 0.
 The clocks check passes: no clock pin is over 150 ps of slew at the typical corner (eco-4: 8 at 151.37 ps).
 The short is on a tree builder leaf net of the estimator and a trunk net of the perfusion read-out. The trunk
 pass ``again`` left it among its six markers; the ``signals`` pass, which routes only signal nets at the markers,
-ended with 0 violations, and the short stayed.
+ended with 0 violations, and the short stayed: sign-off's routing check alone (``--only routing``) on that pass's
+own database, ``6_trunk_signals.odb``, finds the same short.
 
 In the failing path the launch clock reaches ``power_sum[0]`` at 2.678 ns, behind nine pads of the trunk script
 ahead of lane 0's products gate, and the capture clock reaches ``new_exponent[2]`` at 2.463 ns: 0.215 ns of
@@ -136,8 +137,8 @@ of margin and pad), since the sums registers' own outputs run to the sums memory
 Own checks
 ----------
 
-On the database after the trunk passes (``make -k own-checks`` for scan shift, reset X check, utilization, clock
-skew and current density; compliance and the power breakdown run by their scripts beside it):
+On the database after the trunk passes (``make -k own-checks``; compliance and the power breakdown also run by
+their scripts beside it, with the same verdicts):
 
 .. list-table::
    :header-rows: 1
@@ -163,11 +164,11 @@ skew and current density; compliance and the power breakdown run by their script
      - PASS
      - matches sign-off's figures; the level buffers draw 0.48 mW (52 ``buf_8``), the tree builder's leaf level
        5.68 mW (1,048 ``buf_8``, 499 ``buf_2``, 26 ``buf_4``)
-   * - scan shift, reset X check, utilization
+   * - scan shift, reset X check, utilization, internal checks
      - PASS
-     -
+     - internal checks: 15 runs
 
-The internal checks and the bad-input checks were not part of this run; the RTL is that of ``c5a9d72``.
+The bad-input checks were not part of this run.
 
 A fourth ECO round (3 threads, a trial in a build of its own) started from the third round's database at
 +0.015 ns and repaired to +0.068 ns without the buffer move; its route had not finished when this record was
