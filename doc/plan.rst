@@ -206,7 +206,7 @@ Clock tree
 
 The first budget gave the H 0.5 ns. Every path has a single-strength clock gate or its stand-in driving a fan (0.2 ns), then fan, branch and tap, so the H needs 0.9 ns; the leaves need less than their 0.8 ns. The latest tap may carry no more than one pad stage of error, which holds only while the padding is predicted at the routed RC.
 
-The tree is built by ``flow/cts/trunk.tcl`` before the tree builder runs. It places a trunk of ``sg13g2_buf_16`` about every 800 um from the pin, a spine in the middle channel and a centre at mid-height on it. Each band is cut into tap regions no larger than 600 um, at most eight per group, and each group starts with its clock gate, moved to the middle of its sinks, or a weak buffer that stands in for one on the free registers. A group hangs where its path from the pin is shortest, on the trunk where it passes or on the spine, the last trunk point where lengths tie, and its arm crosses a macro row only in a channel. Lanes 0 and 2 so branch at the pin's buffer and run east along the south lane bands; only groups in the north band east of the trunk's reach take the spine. The script times the taps with clock wire at Metal4 and Metal5 RC, as the clock rule routes it, and pads the early ones with delay buffers to one predicted arrival. At the platform's clock wire (2.49 ohm/um) long arms looked up to 0.3 ns later than routed, and the short, padded taps set eco-3's insertion. The tree builder then gets only the nets below the taps, with clusters of 8 and buffers every 250 um. The trunk has no wide rule. Under congestion the global router drops a net's non-default rule and starts all its iterations again, once for each net, which did not end in time even with 16 ruled nets (``runs/route-1.rst``).
+The tree is built by ``flow/cts/trunk.tcl`` before the tree builder runs. It places a trunk of ``sg13g2_buf_16`` about every 800 um from the pin, a spine in the middle channel and a centre at mid-height on it. Each band is cut into tap regions no larger than 600 um, at most eight per group, and each group starts with its clock gate, moved to the middle of its sinks, or a weak buffer that stands in for one on the free registers. A group hangs where its path from the pin is shortest, on the trunk where it passes or on the spine, the last trunk point where lengths tie, and its arm crosses a macro row only in a channel. A branch from a group's root to a tap takes the same way where its direct L would cross a macro: in tree-1 estimator tap 6's L crossed a pixel memory and a sums memory, the router took 1,789 um of Metal4 and Metal5 for its 382 um of height, and its sinks set the insertion at 3.167 ns. Lanes 0 and 2 so branch at the pin's buffer and run east along the south lane bands; only groups in the north band east of the trunk's reach take the spine. The script times the taps with clock wire at Metal4 and Metal5 RC, as the clock rule routes it, and pads the early ones with delay buffers to one predicted arrival. At the platform's clock wire (2.49 ohm/um) long arms looked up to 0.3 ns later than routed, and the short, padded taps set eco-3's insertion. The tree builder then gets only the nets below the taps, with clusters of 8 and buffers every 250 um. The trunk has no wide rule. Under congestion the global router drops a net's non-default rule and starts all its iterations again, once for each net, which did not end in time even with 16 ruled nets (``runs/route-1.rst``).
 
 Buffers are sized by their level and load. The trunk, spine and arms keep ``sg13g2_buf_16`` for their long wires. Fans, branches and taps take the smallest buffer that drives no more than six times its own input capacitance. The skew pads are ``sg13g2_buf_2`` (``CLOCK_PAD_CELL`` in ``flow/config.mk``), which into a copy of itself is as fast as a ``buf_16`` pad, about 0.1 ns at the slow corner, at an eighth of its input capacitance. The script measures the pad delay on its first pad, and the ECO measures it on the pads of the routed block. The tree builder puts ``sg13g2_buf_8`` at its roots and in its levels and ``sg13g2_buf_2`` over its clusters of 8. Release 1.0 had ``buf_16`` throughout, and its clock network took 50.1 mW of the 130 mW at the workload.
 

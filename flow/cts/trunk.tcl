@@ -170,6 +170,17 @@ proc arm_corners {start root channels} {
   return $best
 }
 
+# A branch runs from its group's root along an L to its tap, or where the L crosses a macro, through a channel.
+# Routed, estimator tap 6's L over a pixel memory and a sums memory took 1,789 um of Metal4 and Metal5 for
+# 382 um of height, and its sinks were the block's latest, at 3.167 ns slow (tree-1).
+proc branch_corners {root point channels} {
+  set corners [list $root [list [lindex $point 0] [lindex $root 1]] $point]
+  if {[over_macro $corners]} {
+    set corners [lreverse [arm_corners $point $root $channels]]
+  }
+  return $corners
+}
+
 # Inserts a buffer at each point, the last point nearest the loads, and returns the input pin of the first.
 # A cell of "sized" sizes each buffer by its load.
 proc buffer_chain {loads points name cell} {
@@ -412,7 +423,7 @@ foreach group $groups {
   set branch 0
   if {[dict get $group kind] eq "taps"} {
     foreach region [dict get $group regions] {
-      set length [path_length [list $root [box_center $region]]]
+      set length [path_length [branch_corners $root [box_center $region] $channels]]
       set branch [expr {max($branch, int(ceil($length / $spacing)))}]
     }
   }
@@ -477,8 +488,7 @@ foreach group $groups {
         lappend tap_groups $name
         lappend tap_names [file tail [[[sta::sta_to_db_pin $tap] getInst] getName]]
         lappend tap_gates 0
-        set corners [list $root [list [lindex $point 0] [lindex $root 1]] $point]
-        set points [lrange [path_points $corners [expr {$branch + 1}]] 0 end-1]
+        set points [lrange [path_points [branch_corners $root $point $channels] [expr {$branch + 1}]] 0 end-1]
         lappend fan_loads {*}[buffer_chain $tap $points "clock_branch_${name}_$index" sized]
         incr index
       }

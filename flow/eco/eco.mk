@@ -18,6 +18,9 @@ ECO_MARGINS ?= 50 50 50
 # setup margin of repair_timing in ns, a round each: 0.15 in the last of four rounds left +0.050 ns at sign-off;
 # with two rounds the last starts further off and moves more nets
 ECO_SETUP_MARGINS ?= 0.2 0.2 0.2
+# latest clock arrival at the slow corner, ns, that pads may reach, under the 3.0 ns limit by the most that a
+# round's reroute moved the latest sink (tree-1: pads on capture leaves followed a latest sink at 3.167 ns)
+ECO_INSERTION_GOAL ?= 2.9
 # setup slack in ns kept on the outputs of registers whose leaf or tap gets a pad
 ECO_CAPTURE_MARGIN ?= 0.2
 # hold margin of repair_timing in ns, over the flow's 0.05 ns

@@ -355,7 +355,7 @@ proc pad_early_taps {block goal margin passes} {
         set early [expr {min($early, $arrival)}]
         set late [expr {max($late, $arrival)}]
       }
-      if {$early >= $latest - $goal || $late + $pad_delay > $latest} {
+      if {$early >= $latest - $goal || $late + $pad_delay > min($latest, $::env(ECO_INSERTION_GOAL))} {
         continue
       }
       set launch 1e9
@@ -405,7 +405,7 @@ proc pad_capture_leaves {block goal margin skew passes} {
       set latest [expr {max($latest, $arrival)}]
       set earliest [expr {min($earliest, $arrival)}]
     }
-    set limit [expr {max($latest, $earliest + $skew)}]
+    set limit [expr {min(max($latest, $earliest + $skew), $::env(ECO_INSERTION_GOAL))}]
     set leaves {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $goal] {

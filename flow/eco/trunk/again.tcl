@@ -98,6 +98,52 @@ set_routing_layers -signal Metal4-Metal5
 set start [clock seconds]
 detailed_route -droute_end_iter $::env(ITERATIONS) -verbose 1 -output_drc $::env(DRC_REPORT)
 utl::info FLW 1013 "trunk pass took [expr {[clock seconds] - $start}] s"
+
+# A marker among trunk nets alone outlives the signal pass, which holds the whole trunk, and its router then
+# reports nothing (tree-1: a Metal4 short of two clock nets reached sign-off). Such nets are routed again here,
+# and the signal pass gets every report's markers.
+set reports [list $::env(DRC_REPORT)]
+for {set retry 1} {1} {incr retry} {
+  set crossed [dict create]
+  foreach marker [report_markers $block [lindex $reports end]] {
+    set nets [lindex $marker 0]
+    set among [llength $nets]
+    foreach net $nets {
+      if {![dict exists $trunk_ids [$net getId]]} {
+        set among 0
+      }
+    }
+    if {$among} {
+      foreach net $nets {
+        dict set crossed [$net getId] $net
+      }
+    }
+  }
+  if {![dict size $crossed]} {
+    break
+  }
+  if {$retry > 2} {
+    utl::warn FLW 1044 "[dict size $crossed] trunk nets still in markers among themselves"
+    break
+  }
+  utl::info FLW 1043 "retry $retry: [dict size $crossed] trunk nets with markers among themselves routed again"
+  dict for {id net} $crossed {
+    dict set again $id $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend reports $::env(DRC_REPORT).retry$retry
+  detailed_route -droute_end_iter $::env(ITERATIONS) -verbose 1 -output_drc [lindex $reports end]
+}
+set merged [open $::env(DRC_REPORT).merged w]
+foreach report $reports {
+  set file [open $report]
+  puts -nonewline $merged [read $file]
+  close $file
+}
+close $merged
+file rename -force $::env(DRC_REPORT).merged $::env(DRC_REPORT)
 set_routing_layers -signal Metal2-Metal5
 
 # signal nets released, the again nets held with the rest of the trunk
