@@ -662,6 +662,10 @@ repair_design {*}$long_wire_args
 if {$round < $rounds} {
   set ::env(SETUP_MOVE_SEQUENCE) "$::env(SETUP_MOVE_SEQUENCE),buffer"
 }
+# No buffer removal here: the installed global router merges the routes of a removed buffer's two nets in its
+# incremental mode, and left one in pieces (GRT-0267 at round 2 of the release-1.1 run, a buffer between two
+# long-wire buffers of the perfusion unit).
+set ::env(SETUP_MOVE_SEQUENCE) [join [lsearch -all -inline -not -exact [split $::env(SETUP_MOVE_SEQUENCE) ,] unbuffer] ,]
 repair_timing_helper -setup
 if {[env_var_exists_and_non_empty ECO_CAPTURE_MARGIN]} {
   utl::info FLW 976 "[pad_capture_leaves $block 0.1 $::env(ECO_CAPTURE_MARGIN) $::env(ECO_SKEW_GOAL) 8] clock pads added ahead of capture leaves"
