@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, and a second review of the plan followed. A third review, of the bands, the estimator fence, the Metal5 budget, the clock budget and the power grid, was given only the requirements and the plan (rows T1 to T10). A fourth, of the staggered rail stacks that replaced the stacks at every rail, was given the same (rows G1 to G6); row G7 was found by the first build with them. Each row gives the failing case that was shown, its severity, the fix now in the design, and the test or run that covers it. The outcome column names the run that last exercised the row. The bench rows were last run in mutants-2, on the frozen RTL.
 
-Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release. Rows P12 to P15 are faults that release 1.1's first trial through the ECO and sign-off showed (``runs/eco-4.rst``), and rows P16 to P18 those of the second (``runs/tree-1.rst``).
+Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release. Rows P12 to P15 are faults that release 1.1's first trial through the ECO and sign-off showed (``runs/eco-4.rst``), rows P16 to P18 those of the second (``runs/tree-1.rst``), and row P19 that of release-1.1 build 2 (``runs/release-1.1-build2.rst``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -338,16 +338,22 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
      - Estimator tap 6's branch ran as an L from its group's root over a pixel memory and a sums memory, where Metal4 is blocked. The router took 1,789 um for 382 um of height, the tap's 345 sinks came out latest at 3.167 ns slow, and the ECO's pad removal stopped there, since no pad lay over them.
      - A branch whose L crosses a macro runs through a channel, as the arms do (``flow/cts/trunk.tcl``).
      - ``make clock-skew``
-     - open until the release run
+     - release-1.1 build 2: the branch runs through the west channel, and the ECO's pad removal went down to 2.865 ns at the slow corner (tree-1: 3.167); open until the release run
    * - P17
      - minor
      - The ECO's pads ahead of early taps and capture leaves followed the latest sink with no bound at the insertion limit: four pads on the perfusion unit's capture tap 1 took its sinks to 3.136 ns.
      - Pads stop at ``ECO_INSERTION_GOAL``, 2.9 ns at the slow corner.
      - ``make clock-skew``
-     - open until the release run
+     - release-1.1 build 2: the bound held back pads on lane 1's sums leaves at 2.83 to 2.88 ns (FLW-0975); open until the release run
    * - P18
      - major
      - The trunk passes left a Metal4 short between two clock trunk nets. The signal pass holds the whole trunk, so its router neither moved nor reported it, and sign-off's routing and LVS checks failed on it.
      - The trunk pass routes the trunk nets of such markers again, up to twice, warns (FLW-1044) if any remain, and hands all its reports to the signal pass.
      - sign-off's routing and LVS checks; the passes again on tree-1's ECO database
-     - open until the release run
+     - tree-1's ECO database: both retries left the short, whose two pins lie one row apart at the same x, and a route of the pair with Metal3 allowed removed it but left a rule a exception elsewhere on the net; open
+   * - P19
+     - major
+     - The ECO's setup repair removed a buffer between two long-wire buffers, and the installed global router's incremental mode merged the two nets' routes into one in pieces (GRT-0267), which stopped ``make signoff`` in round 2.
+     - The ECO's setup repair leaves out the unbuffer move.
+     - the ECO's incremental global route in every round
+     - release-1.1 build 2: rounds 2 and 3 again from round 1's database, no GRT error
