@@ -70,8 +70,14 @@ Each route took 0.16 to 0.19 ns of the repair's figure. The failing path is agai
 are a chain of 49 ``nand2``, ``nand3`` and ``o21ai`` cells in ``u_add``. That is a ripple carry through all 36 bits of ``power_sum +
 power_carry``, although synthesis maps the adders by Yosys's Sklansky map: with ``ABC_AREA = 1`` the area script
 of yosys-abc rebuilds the carry tree as a chain. The repair sizes cells along it but does not restructure it, so
-no ECO round can give it the 0.1 to 0.2 ns that each route takes. The next build synthesizes the lanes' adders for
-delay.
+no ECO round can give it the 0.1 to 0.2 ns that each route takes.
+
+The build's synthesized ``u_add`` of lane 1 is 51 cells deep on its longest path and 6,027 um2 (Yosys ``ltp``
+and ``stat`` on ``1_2_yosys.v``). The same RTL run by hand through Yosys alone, with the Sklansky map and
+yosys-abc's area script at the block's period, is 25 cells deep and 7,573 um2, and with the speed script 19 cells
+and 9,503 um2. So the flow's synthesis loses the prefix tree somewhere after the map, and the next build has to
+find where (the flow's full-adder extraction runs between the map and yosys-abc) and synthesize the lanes' adders
+for delay.
 
 Clock tree on the ECO's routed database at the slow corner (``scripts/clock_skew.tcl`` run by hand on
 ``6_eco_routed.odb`` with the ECO's last extraction, ahead of the trunk passes):
