@@ -64,20 +64,24 @@ After the ECO:
    g_lane[1].u_lane/new_exponent[1]$_DFF_PN0_/D (sg13g2_sdfrbpq_2)   10.488   10.536   -0.048 (VIOLATED)
    g_lane[1].u_lane/new_exponent[3]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)   10.480   10.528   -0.048 (VIOLATED)
 
-Each route took 0.16 to 0.19 ns of the repair's figure. The failing path is again a lane's add from
-``power_sum[0]`` into ``new_exponent``, but the clock no longer runs against it: launch at 2.763 ns, capture at
-2.717 ns (tree-1: 0.215 ns against). From the register's output the data path takes 7.39 ns, of which 7.03 ns
-are a chain of 49 ``nand2``, ``nand3`` and ``o21ai`` cells in ``u_add``. That is a ripple carry through all 36 bits of ``power_sum +
-power_carry``, although synthesis maps the adders by Yosys's Sklansky map: with ``ABC_AREA = 1`` the area script
-of yosys-abc rebuilds the carry tree as a chain. The repair sizes cells along it but does not restructure it, so
-no ECO round can give it the 0.1 to 0.2 ns that each route takes.
+Each route took 0.16 to 0.19 ns of the repair's figure. The failing path is again a lane's add from ``power_sum[0]``
+into ``new_exponent``, but the clock no longer runs against it: launch at 2.763 ns, capture at 2.717 ns (tree-1:
+0.215 ns against). From the register's output the data path takes 7.39 ns, of which 7.03 ns are a chain of 49
+``nand2``, ``nand3`` and ``o21ai`` cells in ``u_add``. That is a ripple carry through all 36 bits of ``power_sum +
+power_carry``, although synthesis maps the adders by Yosys's Sklansky map. The repair sizes cells along it but does
+not restructure it, so no ECO round can give it the 0.1 to 0.2 ns that each route takes.
 
-The build's synthesized ``u_add`` of lane 1 is 51 cells deep on its longest path and 6,027 um2 (Yosys ``ltp``
-and ``stat`` on ``1_2_yosys.v``). The same RTL run by hand through Yosys alone, with the Sklansky map and
-yosys-abc's area script at the block's period, is 25 cells deep and 7,573 um2, and with the speed script 19 cells
-and 9,503 um2. So the flow's synthesis loses the prefix tree somewhere after the map, and the next build has to
-find where (the flow's full-adder extraction runs between the map and yosys-abc) and synthesize the lanes' adders
-for delay.
+The build's synthesized ``u_add`` of lane 1 is 51 cells deep on its longest path and 6,027 um2 (Yosys ``ltp`` and
+``stat`` on ``1_2_yosys.v``). The same RTL run by hand through Yosys alone, the Sklansky map followed directly by
+yosys-abc's area script at the block's period, is 25 cells deep and 7,573 um2. Run by hand with the flow's sequence,
+``synth`` with the map and its own generic ``abc`` and then the area script, the module is 51 cells deep again: the
+generic mapping inside ``synth`` turns the prefix tree into a chain before yosys-abc sees the period. With
+``-noabc`` added to ``SYNTH_OPERATIONS_ARGS`` the whole block's synthesis (a trial in a work tree, not committed)
+keeps lane 1's ``u_add`` at 27 cells deep, but the netlist grows from 92,048 to 99,071 cells (a count of the cell
+lines in each netlist), over the 93,000 that sign-off's size check allows. A 36-bit Sklansky add written out with
+its prefix levels kept (a probe by hand) maps to 17 levels, 476 cells and 3,945 um2, against 43 levels and 1,992 um2
+for ``a + b`` through the same scripts. The lanes' power add is the candidate for such a structure; its cell count
+has to fit under the size check.
 
 Clock tree on the ECO's routed database at the slow corner (``scripts/clock_skew.tcl`` run by hand on
 ``6_eco_routed.odb`` with the ECO's last extraction, ahead of the trunk passes):
