@@ -93,9 +93,11 @@ Clock tree on the ECO's routed database at the slow corner (``scripts/clock_skew
    PASS clk insertion 2.922 ns at u_perfusion/pixel_data[41]$_DFF_PN0_/CLK, limit 3.0 ns
    PASS clk skew 0.448 ns, u_perfusion/g_pixel[1].u_pixel_ram/u_macro/A_CLK to u_perfusion/pixel_data[41]$_DFF_PN0_/CLK, limit 0.6 ns
 
-tree-1 read 3.167 and 0.636 ns on its final database. The typical and fast corners, the trunk passes, sign-off and
-the other own checks did not run on this build in the session; the trunk passes were started on the ECO's
-database at 8 threads, and their result is not part of this record.
+tree-1 read 3.167 and 0.636 ns on its final database. The trunk passes then ran by hand on the ECO's database
+(``make eco-trunk`` at 8 threads). Their ``again`` pass routed 24 trunk nets again and left 2 markers, both of a
+trunk pad's net against a signal net of lane 3, and none among trunk nets, so no retry ran (no FLW-1043). The
+signal pass and the rest of the trunk stage were still running when this record was written, and the typical and
+fast corners, sign-off and the other own checks did not run on this build.
 
 .. list-table:: tree-1 and build 2
    :header-rows: 1
