@@ -337,10 +337,26 @@ activity:
 		> $(ACTIVITY_DIR)/activity.rst
 	cat $(ACTIVITY_DIR)/activity.rst
 
+# sign-off's power window against the first and last stream word of the workload run
+POWER_WINDOW_DIR ?= $(OWN)/power_window
+.PHONY: power-window power-window-bad
+power-window:
+	rm -rf $(POWER_WINDOW_DIR)
+	WINDOW=1 tb/internal_checks.sh $(POWER_WINDOW_DIR) 4 +case=workload
+	python3 scripts/power_window.py --log $(POWER_WINDOW_DIR)/_case_workload.log --config signoff/tarboro_cfp.toml
+
+power-window-bad: power-window
+	sed -e 's/^from_ns = .*/from_ns = 1000.0/' signoff/tarboro_cfp.toml > $(POWER_WINDOW_DIR)/early.toml
+	! python3 scripts/power_window.py --log $(POWER_WINDOW_DIR)/_case_workload.log \
+		--config $(POWER_WINDOW_DIR)/early.toml
+	grep -v "STREAM WINDOW" $(POWER_WINDOW_DIR)/_case_workload.log > $(POWER_WINDOW_DIR)/no_window.log
+	! python3 scripts/power_window.py --log $(POWER_WINDOW_DIR)/no_window.log --config signoff/tarboro_cfp.toml
+
 # the whole level from a clean checkout: layout, sign-off and the project's own checks (outside CI)
-OWN_CHECKS = scan-shift reset-xcheck utilization clock-skew current-density compliance internal-checks power-breakdown
+OWN_CHECKS = scan-shift reset-xcheck utilization clock-skew current-density compliance internal-checks power-breakdown \
+	power-window
 OWN_BAD = scan-shift-bad reset-xcheck-bad utilization-bad clock-skew-bad current-density-bad compliance-bad \
-	internal-checks-bad strip-bad power-breakdown-bad
+	internal-checks-bad strip-bad power-breakdown-bad power-window-bad
 .PHONY: signoff own-checks own-checks-bad
 signoff: eco
 	status=0; start=$$(date +%s); \

@@ -3,7 +3,7 @@ Tarboro-CFP interface
 
 Tarboro-CFP takes four beamformed lines of contrast-mode I/Q samples, cancels the linear echo of each pulse pair, accumulates power and lag-one correlation per depth, and returns mean velocity, power and decorrelation rate for every (lane, depth) of an ensemble. A perfusion unit sums the power of pixels over frames after a destruction flash and returns a replenishment fit for each pixel. This page gives everything that is seen at the ports and registers, with the exact arithmetic, so that a testbench or a reference model can be written from it alone.
 
-``NUM_LANES`` is 4. Where a figure below depends on it, the 4-lane value is given and the rule is stated.
+``NUM_LANES`` is 4. Where a figure below depends on it, the 4-lane value is given and the rule is stated. With three lanes, bits 127:96 of ``bf_data`` are ignored, a sweep has 768 words, the read-out visits lanes 0 to 2, and address bit 0 XOR lane bit 0 selects the pixel memory.
 
 Ports
 -----
@@ -56,7 +56,7 @@ The sequencer keeps a pulse index p and an expected depth. It handles each word 
 #. A word in the cycle right after an accepted word is dropped, because it would meet the previous sample on a memory port. Inside an ensemble it marks the ensemble bad. The word after a dropped one is accepted again.
 #. The ensemble ends normally after its word with p = L - 1 and depth 255. A word with ``bf_depth`` = 0 that would start pulse L ends the ensemble instead and is otherwise ignored (the last pulse was short, so the ensemble is bad).
 
-A start word always ends an ensemble in progress, even when the block has meanwhile been disabled, and it ends a last pulse that was cut short too (rule 1 comes before rule 6). An ensemble that ends before any word of pulse 3 was accepted is short. It starts no sweep, emits no result, and counts in ``ERROR_COUNT``. A sweep in progress is not affected. An ensemble that reached pulse 3 is swept when it ends, whether it ended normally or was cut off, and a cut-off ensemble is bad. A bad ensemble counts once in ``ERROR_COUNT`` and sets ``STATUS.STREAM_ERROR``, and so does a short one, even if it was also cut off. Every result word of a bad ensemble has its bad bit set, and its velocity, decorrelation and power fields are not specified.
+A word is accepted when it starts an ensemble or is processed in one. Rule 5 comes before rule 1, so a start word in the cycle after an accepted word is dropped like any other word and neither ends nor starts an ensemble. Any other start word ends an ensemble in progress, even when the block has meanwhile been disabled, and it ends a last pulse that was cut short too (rule 1 comes before rule 6). An ensemble that ends before any word of pulse 3 was accepted is short. It starts no sweep, emits no result, and counts in ``ERROR_COUNT``. A sweep in progress is not affected. An ensemble that reached pulse 3 is swept when it ends, whether it ended normally or was cut off, and a cut-off ensemble is bad. A bad ensemble counts once in ``ERROR_COUNT`` and sets ``STATUS.STREAM_ERROR``, and so does a short one, even if it was also cut off. Every result word of a bad ensemble has its bad bit set, and its velocity, decorrelation and power fields are not specified.
 
 Lane arithmetic
 ---------------
@@ -102,9 +102,9 @@ Each sample reaches its sums-memory write at most nine cycles after it is captur
 Estimator sweep
 ---------------
 
-Ten cycles after an ensemble ends (counted from the cycle in which its last word, or the word that cut it off, is at the port), the estimator reads the sums memories depth by depth and lane by lane (depth 0 lane 0, depth 0 lane 1, ... depth 255 lane 3), one read per cycle when the result port is not stalled, and emits one estimator word for each read, in the same order. P, the bad mark and the line number of the ensemble travel with its sweep, so register writes made meanwhile do not reach it.
+Ten cycles after an ensemble ends (counted from the cycle in which its last word, or the word that cut it off, is at the port), the estimator reads the sums memories depth by depth and lane by lane (depth 0 lane 0, depth 0 lane 1, ... depth 255 lane 3), one read per cycle when the result port is not stalled, and emits one estimator word for each read, in the same order. P, the bad mark and the line number of the ensemble travel with its sweep, so register writes made meanwhile do not reach it. With the result port idle, the first word of a sweep is on ``res_valid`` 48 cycles after the cycle in which the ensemble's last word (or the word that cut it off) is at the port, and the others follow one a cycle.
 
-The sweep must end before the lanes need the sums memories again, at the first accepted word of pulse 3 of the next ensemble. At full rate that is 1536 cycles after the last word, and the sweep needs 1024. If the sweep has not finished by then, because the result port was stalled, the reads not yet made are dropped. ``STATUS.OVERRUN`` is set and ``DROP_COUNT`` grows by the number of words not emitted. Words already read are emitted normally. The sweep start and this cut-off take effect during a stall too.
+The sweep must end before the lanes need the sums memories again, at the first accepted word of pulse 3 of the next ensemble. At full rate that is 1536 cycles after the last word, and the sweep needs 1024. If the sweep has not finished by then, because the result port was stalled, the reads not yet made are dropped. ``STATUS.OVERRUN`` is set and ``DROP_COUNT`` grows by the number of words not emitted. Words already read are emitted normally. A sweep that is not stalled and is cut off by a first word of pulse 3 that comes t cycles after the swept ensemble's last word (or the word that ended it) has made t - 8 reads (0 to 1024). The sweep start and this cut-off take effect during a stall too.
 
 For each read the estimator computes the following from the word (exp, r0, r1_re, r1_im), using only integer operations. ``>>`` is an arithmetic shift.
 
@@ -146,7 +146,7 @@ The CORDIC works on the bare mantissas with no guard bits, so its error grows as
    -57 dBFS     16      4.39           0.63           3.35                0.62
    ===========  ======  =============  =============  ==================  ==================
 
-The 24-LSB point is an almost uncorrelated echo (\|R1\| of 146 against R0 of 21,256). Where the decorrelation is at most 0.5, the velocity error stays below 3.1 LSB. Below about -70 dBFS the results lose their meaning. A static residual of 1 + j0 gives a velocity of -449 and a decorrelation clamped to -8192. Such depths are still computed exactly as above, and the tests expect these values.
+The 24-LSB point is an almost uncorrelated echo (\|R1\| of 146 against R0 of 21,256). Where the decorrelation is at most 0.5, the velocity error stays below 3.1 LSB. Below about -70 dBFS the results lose their meaning. With L = 4 to 8, a static residual of 1 + j0 gives a velocity of -449 and a decorrelation clamped to -8192. Such depths are still computed exactly as above, and the tests expect these values.
 
 Perfusion
 ---------
@@ -217,7 +217,7 @@ Result port
    Bits    Field       Meaning
    ======  ==========  ============================================================
    63      ``kind``    1
-   62      ``bad``     a bad ensemble was accumulated, or a line error was seen, in this acquisition
+   62      ``bad``     a bad ensemble was accumulated, or a line error was seen, in this acquisition. An ensemble counts as accumulated from its first estimator word, even if none of its groups completes
    61:60   ``lane``    lane
    59:54   ``line``    line within the frame
    53:46   ``group``   depth group
@@ -230,7 +230,7 @@ The sink must accept the words of an ensemble within about 1500 cycles of its en
 Registers
 ---------
 
-The APB slave has zero wait states except where stated. Addresses are byte addresses. Every register is 32 bits and unused bits read as zero. An access to an unmapped address, or a write of an illegal value, completes with ``apb_pslverr`` high and changes nothing. Reads return 0 then. A setting is legal only when the whole 32-bit value is one of the listed values. A write to a read-only register completes without an error and changes nothing.
+The APB slave has zero wait states except where stated. Addresses are byte addresses. Every register is 32 bits and unused bits read as zero. An access to an unmapped address, or a write of an illegal value, completes with ``apb_pslverr`` high and changes nothing. Reads return 0 then. A setting is legal only when the whole 32-bit value is one of the listed values. ``CONTROL`` takes any value and ignores bits 31:3. A write to a read-only register completes without an error and changes nothing.
 
 .. table:: Register map
 
@@ -255,16 +255,16 @@ The APB slave has zero wait states except where stated. Addresses are byte addre
    ======  ================  ==========================================================
    0       ``ENABLED``       the core accepts ensembles
    1       ``ARMED``         perfusion waits for line 0 or is acquiring
-   2       ``READOUT``       perfusion read-out in progress
-   3       ``DONE``          the last read-out has finished (cleared by ARM)
+   2       ``READOUT``       perfusion read-out in progress, until its last word has been made (the word may still wait in the result FIFO)
+   3       ``DONE``          the last read-out has finished, set when its last word has been made (cleared by ARM)
    4       ``OVERRUN``       sticky, a sweep was cut off
    5       ``STREAM_ERROR``  sticky, a bad or short ensemble was seen
    6       ``LINE_ERROR``    sticky, perfusion saw a missing or out-of-range line
    7       ``PENDING``       an ARM or CLEAR has not yet been accepted by the core
-   13:8    ``FRAME``         frames started in the current acquisition, saturating at 63
+   13:8    ``FRAME``         frames started in the current acquisition, saturating at 63, held after the acquisition until the next ARM
    ======  ================  ==========================================================
 
-Configuration and commands reach the core as a snapshot over a free-running handshake between the clocks, and ``STATUS``, ``ERROR_COUNT`` and ``DROP_COUNT`` come back the same way. A register write reaches the core, and a core event reaches these registers, within 16 ``apb_clk`` cycles. The core applies ``ENABLE`` and ``ENSEMBLE_LENGTH`` only between ensembles (an ensemble in progress finishes with its own length), and the perfusion settings at ARM. ARM and CLEAR travel as sequence bits and act exactly once each. A write that sets ARM or CLEAR waits, with ``apb_pready`` low, until every earlier ARM or CLEAR has been accepted by the core.
+Configuration and commands reach the core as a snapshot over a free-running handshake between the clocks, and ``STATUS``, ``ERROR_COUNT`` and ``DROP_COUNT`` come back the same way. A register write reaches the core, and a core event reaches these registers, within 16 ``apb_clk`` cycles. The core applies ``ENABLE`` and ``ENSEMBLE_LENGTH`` only between ensembles (an ensemble in progress finishes with its own length), and the perfusion settings at ARM. ARM and CLEAR travel as sequence bits and act exactly once each. A write that sets ARM or CLEAR waits, with ``apb_pready`` low, until every earlier ARM or CLEAR has been accepted by the core. ``ARMED``, ``READOUT``, ``DONE`` and ``FRAME`` show an accepted ARM up to 16 ``apb_clk`` cycles after ``PENDING`` has cleared, because the snapshot that clears ``PENDING`` is taken as the core accepts the ARM.
 
 ARM starts a new acquisition and clears ``DONE``. An ARM during an acquisition or a read-out abandons it, and the remaining perfusion words of that read-out are not emitted. CLEAR zeroes ``ERROR_COUNT``, ``DROP_COUNT``, ``OVERRUN``, ``STREAM_ERROR`` and ``LINE_ERROR``. It does not touch an acquisition or a read-out. An event in the same cycle as a CLEAR is counted after it.
 
@@ -293,8 +293,8 @@ Resets
    =============  ==============  ===================================================================================
    Reset          Minimum length  What it does alone
    =============  ==============  ===================================================================================
-   ``rst_n``      4 ``clk``       core logic to its reset state: disabled, no ensemble, no sweep, FIFO empty, counters, sticky bits and ``DONE`` zero, perfusion idle. The stream is ignored and ``res_valid`` is low. The core takes the first snapshot after the reset as its configuration and as its command baseline, so no ARM or CLEAR is replayed.
+   ``rst_n``      4 ``clk``       core logic to its reset state: disabled, no ensemble, no sweep, FIFO empty, counters, sticky bits and ``DONE`` zero, perfusion idle. The stream is ignored and ``res_valid`` is low. The core takes the first snapshot after the reset as its configuration and the next one, which was loaded after the reset, as its command baseline, so no ARM or CLEAR is replayed.
    ``apb_rst_n``  4 ``apb_clk``   registers to their reset values, so the core is disabled and takes the default settings at its next ensemble boundary. ``apb_pready`` is low in reset and stays low after it until the core's command sequence has come back, so the APB side never sends a command the core has already seen. The core's counters and perfusion state are kept.
    =============  ==============  ===================================================================================
 
-An ARM or CLEAR that has not yet been accepted when either reset is asserted is dropped. It is never replayed, and software finds it missing from ``STATUS`` and writes it again.
+An ARM or CLEAR that has not yet been accepted when either reset is asserted is dropped. It is never replayed, and software finds it missing from ``STATUS`` and writes it again. An ARM or CLEAR written while ``rst_n`` is asserted is either acted on once after the release or dropped, and for an ARM ``STATUS`` shows which.

@@ -3,12 +3,14 @@
 // changed ARM and CLEAR sequence bits into one-cycle commands, and keeps the
 // error and drop counters and the sticky status bits.
 //
-// After its own reset the core takes the sequence bits of the first snapshot
-// marked valid as its baseline and acts on none of them, so a reset of the core
-// alone never replays a command. It also holds off its first acknowledge for
-// 32 cycles: an acknowledge cut short by the reset may still be on its way
-// through the APB side's synchronizer, and the status snapshot must not change
-// until that side has either taken it or missed it.
+// After its own reset the core ignores the sequence bits of the first snapshot
+// that it captures, because that snapshot may have been loaded before the reset
+// and before a command written just ahead of it. It takes the sequence bits of
+// the next snapshot marked valid as its baseline and acts on none of them, so a
+// reset of the core alone never replays a command. It also holds off its first
+// acknowledge for 32 cycles: an acknowledge cut short by the reset may still be
+// on its way through the APB side's synchronizer, and the status snapshot must
+// not change until that side has either taken it or missed it.
 module cfp_core_registers (
   input  logic        clk,
   input  logic        reset_n,
@@ -49,6 +51,7 @@ module cfp_core_registers (
   logic [4:0]  holdoff;
   logic        capture;
   logic        baseline;
+  logic        first_capture;
   logic        arm_accepted;
   logic        clear_accepted;
   logic        baseline_next;
@@ -77,7 +80,7 @@ module cfp_core_registers (
     arm_next = arm_accepted;
     clear_next = clear_accepted;
     if (snapshot_sequence_valid) begin
-      baseline_next = 1'b1;
+      baseline_next = !first_capture;
       arm_next = snapshot_arm;
       clear_next = snapshot_clear;
     end
@@ -89,6 +92,7 @@ module cfp_core_registers (
       holdoff <= '0;
       acknowledge <= 1'b0;
       baseline <= 1'b0;
+      first_capture <= 1'b1;
       arm_accepted <= 1'b0;
       clear_accepted <= 1'b0;
       arm <= 1'b0;
@@ -106,6 +110,7 @@ module cfp_core_registers (
       clear <= capture && baseline && snapshot_sequence_valid && snapshot_clear != clear_accepted;
       if (capture) begin
         acknowledge <= 1'b1;
+        first_capture <= 1'b0;
         baseline <= baseline_next;
         arm_accepted <= arm_next;
         clear_accepted <= clear_next;

@@ -22,6 +22,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# power over the sustained stream of the workload run, from its first word to its last (make power-window)
+[power]
+from_ns = 2070.0
+to_ns = 206875.0
+
 # scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

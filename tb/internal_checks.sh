@@ -65,6 +65,11 @@ if [ -n "${ACTIVITY:-}" ]; then
   checks=(tb/cfp_gate_activity.sv tb/cfp_group_activity.sv)
   binds=tb/cfp_activity.sv
 fi
+# WINDOW=1 builds the stream window monitor alone
+if [ -n "${WINDOW:-}" ]; then
+  checks=(tb/cfp_stream_window.sv)
+  binds=tb/cfp_window.sv
+fi
 
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 # RTL names another folder with the design's files, for a planted change
