@@ -435,3 +435,33 @@ eco-trunk: platform
 	ECO_RC_SCALE="$(ECO_RC_SCALE)" $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
 		RUN_SCRIPT=$(ROOT)/flow/eco/trunk/extract.tcl RUN_LOG_NAME_STEM=6_trunk_extract run
 	$(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds
+
+# function fault bench, also sign-off's extra bench
+FAULT_BENCH_DIR ?= $(ROOT)/build/fault_bench
+FAULT_BENCH_TESTS = reset_command abandoned_readout stale_pixels
+FAULT_BENCH_RTL = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+FAULT_BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FAULT_BENCH_MODELS = $(foreach m,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['macros']))"),\
+	$(FAULT_BENCH_KIT)/sg13g2_sram/verilog/$(m).v) \
+	$(FAULT_BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(FAULT_BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(FAULT_BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+.PHONY: fault-bench
+
+$(FAULT_BENCH_DIR)/tarboro_cfp_faults_tb: $(FAULT_BENCH_RTL) tb/tarboro_cfp_faults_tb.sv
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set (the SRAM and cell models come from the kit)"; exit 1; }
+	@mkdir -p $(FAULT_BENCH_DIR)
+	@echo "verilator --binary --timing: fault bench into $(FAULT_BENCH_DIR)"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir $(FAULT_BENCH_DIR)/obj --top-module tarboro_cfp_faults_tb \
+		-j 4 -o $@ $(FAULT_BENCH_RTL) tb/tarboro_cfp_faults_tb.sv $(addprefix -v ,$(FAULT_BENCH_MODELS)) \
+		> $(FAULT_BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(FAULT_BENCH_DIR)/build.log; exit 1; }
+
+fault-bench: $(FAULT_BENCH_DIR)/tarboro_cfp_faults_tb
+	@cd $(ROOT) && status=0; for t in $(FAULT_BENCH_TESTS); do \
+		start=$$(date +%s%N); \
+		$(FAULT_BENCH_DIR)/tarboro_cfp_faults_tb +test=$$t +period_ns=8.333 > $(FAULT_BENCH_DIR)/$$t.log 2>&1; \
+		ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		last=$$(grep -v '^- ' $(FAULT_BENCH_DIR)/$$t.log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ]; then echo "PASS +test=$$t ($$ms ms)"; \
+		else echo "FAIL +test=$$t ($$ms ms): $$last, see $(FAULT_BENCH_DIR)/$$t.log"; status=1; fi; \
+	done; exit $$status

@@ -16,6 +16,7 @@
     "rtl/cfp_perfusion.sv",
     "rtl/cfp_perfusion_readout.sv",
     "rtl/cfp_pixel_accumulator.sv",
+    "rtl/cfp_prefix_adder.sv",
     "rtl/cfp_reset_sync.sv",
     "rtl/cfp_result_port.sv",
     "rtl/cfp_sequential_divider.sv",

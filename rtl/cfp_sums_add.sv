@@ -13,9 +13,24 @@ module cfp_sums_add (
   output logic [4:0]  exponent
 );
 
-  assign power = power_sum + power_carry;
-  assign real_part = real_sum + real_carry;
-  assign imag_part = imag_sum + imag_carry;
+  // prefix-tree adds, as all three are among the lane's slowest paths
+  cfp_prefix_adder #(.WIDTH(36)) u_power_adder (
+    .augend (power_sum),
+    .addend (power_carry),
+    .sum    (power)
+  );
+
+  cfp_prefix_adder #(.WIDTH(36)) u_real_adder (
+    .augend (real_sum),
+    .addend (real_carry),
+    .sum    (real_part)
+  );
+
+  cfp_prefix_adder #(.WIDTH(36)) u_imag_adder (
+    .augend (imag_sum),
+    .addend (imag_carry),
+    .sum    (imag_part)
+  );
 
   always_comb begin
     exponent = '0;
