@@ -151,9 +151,9 @@ The 24-LSB point is an almost uncorrelated echo (\|R1\| of 146 against R0 of 21,
 Perfusion
 ---------
 
-Software arms the perfusion unit after the destruction flash. Arming latches ``DECIMATION`` (D), ``LINES_PER_FRAME`` (N) and ``FRAME_COUNT`` (F), which hold until the read-out ends. Writes to them while armed take effect at the next arm. The unit works on the estimator words as they are produced, and stops with them under a stall.
+Software arms the perfusion unit after the destruction flash. Arming latches ``DECIMATION`` (D), ``LINES_PER_FRAME`` (N) and ``FRAME_COUNT`` (F), which hold until the read-out ends. Writes to them while armed take effect at the next arm. Arming also clears both pixel memories, writing zero to one address of each per cycle for 512 cycles. The clear starts in the cycle in which the ARM takes effect, or up to eight cycles later while pixel updates of an abandoned acquisition finish, and a read-out starts only after it. The unit works on the estimator words as they are produced, and stops with them under a stall.
 
-An ensemble is seen by its first estimator word (depth 0, lane 0), which carries its line number. After an arm the unit waits for an ensemble with line 0, which starts frame 0. Ensembles with other lines are ignored while it waits, without a line error. Later, each ensemble with line 0 starts the next frame. Every ensemble's line must be one more than the previous one (modulo N), and must be below N. An ensemble whose line breaks either rule sets ``STATUS.LINE_ERROR``, and one whose line is N or above is not accumulated. After the last word of line N - 1 of frame F - 1 (depth 255, last lane), or at the first ensemble of frame F if that word never came, the acquisition ends and the read-out starts. The ensemble that starts frame F is not accumulated and does not count in ``STATUS.FRAME``. An ensemble whose first estimator word is produced in the cycle in which an ARM takes effect belongs to the acquisition that the ARM abandons, so its line is still checked for ``STATUS.LINE_ERROR`` and the new acquisition waits for a later ensemble with line 0.
+An ensemble is seen by its first estimator word (depth 0, lane 0), which carries its line number. After an arm the unit waits for an ensemble with line 0, which starts frame 0. An ensemble whose first estimator word is produced during the clear is not accumulated, but it starts its frame and its line is checked like any other. Ensembles with other lines are ignored while it waits, without a line error. Later, each ensemble with line 0 starts the next frame. Every ensemble's line must be one more than the previous one (modulo N), and must be below N. An ensemble whose line breaks either rule sets ``STATUS.LINE_ERROR``, and one whose line is N or above is not accumulated. After the last word of line N - 1 of frame F - 1 (depth 255, last lane), or at the first ensemble of frame F if that word never came, the acquisition ends and the read-out starts. The ensemble that starts frame F is not accumulated and does not count in ``STATUS.FRAME``. An ensemble whose first estimator word is produced in the cycle in which an ARM takes effect belongs to the acquisition that the ARM abandons, so its line is still checked for ``STATUS.LINE_ERROR`` and the new acquisition waits for a later ensemble with line 0.
 
 For each lane, the powers of D adjacent depths are summed into a pixel power. G = 256 / D is the number of depth groups, and group g holds depths gD to gD + D - 1.
 
@@ -170,6 +170,8 @@ A group's pixel power is formed at its last depth. A group whose last depth neve
 
    frame 0:   S0 = pixel_power                  U = pixel_power        (written without a read)
    frame f:   S0 = S0 + pixel_power             U = U + S0 (new S0)
+
+A pixel that frame 0 does not update, because its group was cut off or its line did not come, keeps the zero of the clear, and later frames add to it.
 
 .. table:: Pixel word (64 bits)
 

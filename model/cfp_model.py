@@ -14,9 +14,12 @@ DECORRELATION_SCALE = {2: 79594, 3: 59695, 4: 53063, 5: 49746, 6: 47756, 7: 4643
 # Timing bounds used only to keep every check clear of timing the
 # specification leaves open. A register write or a core event crosses
 # the clock boundary within 16 apb_clk cycles (77 clk), the estimator
-# emits a word well within PIPELINE cycles of its read, and the block
-# holds at most BLOCK_CAPACITY words while the result port is stalled.
+# emits a word well within PIPELINE cycles of its read, the pixel clear
+# after an ARM ends within PIXEL_CLEAR cycles of the ARM taking effect,
+# and the block holds at most BLOCK_CAPACITY words while the result port
+# is stalled.
 CROSSING = 200
+PIXEL_CLEAR = 528
 PIPELINE = 64
 DEADLINE_MARGIN = 16
 RESUME = 32
@@ -595,6 +598,8 @@ class Block:
         start = t + SWEEP_DELAY
         if start < self.command_window:
             raise Ambiguous("a sweep starts while ARM crosses to the core")
+        if self.perfusion in ("wait", "acquire") and start < self.command_window + PIXEL_CLEAR:
+            raise Ambiguous("a sweep starts while the pixel memories may still be cleared after ARM")
         assert self.sweep is None
         self.sweep = Sweep(start, words, ensemble.line, ensemble.bad)
 
@@ -710,14 +715,13 @@ class Block:
         if self.frame == 0:
             value = (power, power)
         else:
-            old = self.pixels.get(address) if address in self.written else None
+            old = self.pixels.get(address, (0, 0))
             value = None if old is None else (old[0] + power, old[1] + old[0] + power)
         if unknown:
             value = None
         if value is not None and (value[0] >= 1 << 29 or value[1] >= 1 << 35):
             raise Ambiguous("pixel word overflows")
         self.pixels[address] = value
-        self.written.add(address)
 
     def _start_readout(self):
         self.perfusion = "readout"
@@ -728,7 +732,7 @@ class Block:
             for group in range(groups):
                 for lane in range(NUM_LANES):
                     address = pixel_address(line, lane, group, groups)
-                    pixel = self.pixels.get(address) if address in self.written else None
+                    pixel = self.pixels.get(address, (0, 0))
                     if pixel is None:
                         data = perfusion_word(self.acquisition_bad, lane, line, group, 0, 0)
                         words.append((data & PERFUSION_HEADER, True))
@@ -764,7 +768,8 @@ class Block:
         self.frames_started = 0
         self.frame_known = True
         self.acquisition_bad = False
-        self.written = set()
+        # ARM zeroes every pixel
+        self.pixels = {}
         self.command_window = self.time + CROSSING
         for field in ("armed", "readout", "done", "frame", "pending"):
             self._touch(field, self.time + CROSSING)

@@ -728,7 +728,8 @@ def perfusion_range():
                 "LINES_PER_FRAME 40 that sends lines 0, 20 and 39 in frame 0 and lines 0 and 20 in "
                 "frame 1 (line errors), with both line-0 ensembles bad. The line 0 that would start "
                 "frame 2 ends the acquisition, and the read-out visits all 40 lines, including "
-                "those with bits 4 and 5 set, and the pixels of lines 20 and 39 are known. Ensembles "
+                "those with bits 4 and 5 set. The pixels of line 0 are unknown, those of lines 20 and "
+                "39 hold their frames, and every other line reads 0 from the clear at ARM. Ensembles "
                 "of lengths 6, 10, 12 and 14 follow during the read-out, whose words wait behind "
                 "theirs at the result port.")
     rng = random.Random(9009)
@@ -770,7 +771,10 @@ def perfusion_range():
     case.read(STATUS, PERFUSION_BITS | LINE_ERROR | STREAM_ERROR, DONE | LINE_ERROR | STREAM_ERROR)
     readout = case.block.perfusion_words[16:]
     assert len(readout) == 40 * 4 * 4
-    assert sum(1 for _, masked in readout if not masked) == 32
+    for data, masked in readout:
+        line = (data >> 54) & 0x3F
+        assert masked == (line == 0)
+        assert line in (0, 20, 39) or data & ((1 << 46) - 1) == 0
     return case
 
 

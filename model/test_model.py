@@ -293,3 +293,49 @@ def test_read_only_write_changes_nothing():
     assert block.apb_read(model.ADDRESS["ID"]) == (model.ID_VALUE, 0xFFFFFFFF, 0)
     assert block.apb_read(model.ADDRESS["ERROR_COUNT"])[0] == 0
     assert block.apb_read(model.ADDRESS["DROP_COUNT"])[0] == 0
+
+
+def arm(block):
+    block.apb_write(model.ADDRESS["CONTROL"], model.ENABLE | model.ARM)
+    block.apb_poll(model.ADDRESS["STATUS"], model.PENDING, 0)
+
+
+def armed_block(length, decimation, lines, frames):
+    block = enabled_block(length)
+    for name, value in (("DECIMATION", decimation), ("LINES_PER_FRAME", lines), ("FRAME_COUNT", frames)):
+        block.apb_write(model.ADDRESS[name], value)
+    arm(block)
+    return block
+
+
+def test_arm_zeroes_pixels_of_an_earlier_acquisition():
+    rng = random.Random(12)
+    block = armed_block(4, 64, 2, 2)
+    for line in (0, 1, 0, 1):
+        for word in full_ensemble(random_scene(rng, 4), line):
+            block.word(*word)
+    block.drain()
+    first = block.perfusion_words[:]
+    assert len(first) == 32 and all(data & ((1 << 46) - 1) for data, _ in first[16:])
+
+    # line 1 never comes, so its pixels read as cleared by the ARM
+    arm(block)
+    block.idle(1000)
+    for _ in range(3):
+        for word in full_ensemble(random_scene(rng, 4), 0):
+            block.word(*word)
+    block.drain()
+    second = block.perfusion_words[32:]
+    assert len(second) == 32
+    for data, masked in second[16:]:
+        assert (data >> 54) & 0x3F == 1
+        assert not masked and data & ((1 << 46) - 1) == 0
+
+
+def test_sweep_during_pixel_clear_is_refused():
+    block = armed_block(4, 64, 1, 2)
+    silent = model.pack_lanes([(0, 0)] * model.NUM_LANES)
+    for pulse in range(4):
+        block.word(12, silent, 0, int(pulse == 0), pulse % 2, 0)
+    with pytest.raises(model.Ambiguous):
+        block.word(12, silent, 0, 1, 0, 0)

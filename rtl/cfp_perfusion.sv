@@ -4,7 +4,9 @@
 // and the pixel memories on the unit's gated clock. The accumulation, the
 // capture of the pixel read data and the read-out each have a gate of their
 // own on the free clock, open only while the unit's gate is open, and in
-// acquisition the accumulation steps with the estimator.
+// acquisition the accumulation steps with the estimator. Each ARM zeroes
+// both pixel memories, and an ensemble that begins during that clear still
+// counts for frames and lines but is not accumulated.
 module cfp_perfusion #(
   parameter int NUM_LANES = 4
 ) (
@@ -81,6 +83,11 @@ module cfp_perfusion #(
   logic        readout_read;
   logic        readout_read_select;
   logic [8:0]  readout_read_address;
+  logic [9:0]  clear_count;
+  logic        clearing;
+  logic        clear_write;
+  logic        settled;
+  logic [8:0]  write_address;
 
   cfp_clock_gate u_clock_gate (
     .clk       (clk),
@@ -104,11 +111,11 @@ module cfp_perfusion #(
     accumulate = 1'b0;
     first_frame = frame_index == '0;
     if (state == WAIT) begin
-      accumulate = take && first_word && new_frame;
+      accumulate = take && first_word && new_frame && !clearing;
       first_frame = 1'b1;
     end else if (state == ACQUIRE) begin
       if (first_word) begin
-        accumulate = take && line_in_range && !(new_frame && final_frame);
+        accumulate = take && line_in_range && !(new_frame && final_frame) && !clearing;
         if (new_frame) begin
           first_frame = 1'b0;
         end
@@ -169,8 +176,8 @@ module cfp_perfusion #(
             frames_started <= 6'd1;
             previous_line <= '0;
             current_line <= '0;
-            ensemble_accumulate <= 1'b1;
-            if (item_bad) begin
+            ensemble_accumulate <= accumulate;
+            if (accumulate && item_bad) begin
               acquisition_bad <= 1'b1;
             end
           end
@@ -199,7 +206,7 @@ module cfp_perfusion #(
         end
 
         DRAIN: begin
-          if (!accumulator_busy) begin
+          if (settled) begin
             state <= READOUT;
           end
         end
@@ -217,7 +224,7 @@ module cfp_perfusion #(
     end
   end
 
-  assign readout_start = state == DRAIN && !accumulator_busy && !arm;
+  assign readout_start = state == DRAIN && settled && !arm;
 
   cfp_line_check u_line_check (
     .clk             (clk),
@@ -242,8 +249,30 @@ module cfp_perfusion #(
     end
   end
 
-  // in acquisition the accumulation steps with the estimator, otherwise it drains freely
-  assign step = (state == WAIT || state == ACQUIRE) ? advance : 1'b1;
+  // Pixel clear. After an ARM, and once the accumulator has emptied, both
+  // memories are written with zero at one address a cycle. Bit 9 of the count
+  // is set when no clear is due. An ARM during a clear lets it run on, since
+  // nothing else writes the memories meanwhile.
+  assign clearing = !clear_count[9];
+  assign clear_write = clearing && !accumulator_busy;
+  assign settled = !clearing && !accumulator_busy;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      clear_count <= 10'h200;
+    end else begin
+      if (clear_write) begin
+        clear_count <= clear_count + 10'd1;
+      end
+      if (arm) begin
+        clear_count[9] <= 1'b0;
+      end
+    end
+  end
+
+  // In acquisition the accumulation steps with the estimator, otherwise it
+  // drains freely. During a clear it only drains what the ARM abandoned.
+  assign step = ((state == WAIT || state == ACQUIRE) && !clearing) ? advance : 1'b1;
 
   // The accumulator's gate needs no term of the unit's gate. Its items come
   // only in the wait and acquire states, which follow an ARM or themselves,
@@ -333,6 +362,9 @@ module cfp_perfusion #(
     .gated_clk (capture_clk)
   );
 
+  // the clear writes the accumulator's data, which is zero while it is empty
+  assign write_address = clear_write ? clear_count[8:0] : accumulator_write_address;
+
   // pixel memories, selected by lane bit 0 with four lanes
   for (genvar j = 0; j < 2; j++) begin : g_pixel
     logic       accumulator_reads;
@@ -341,9 +373,9 @@ module cfp_perfusion #(
     logic [8:0] address;
 
     assign accumulator_reads = accumulator_read && accumulator_read_select == 1'(j);
-    assign accumulator_writes = accumulator_write && accumulator_write_select == 1'(j);
+    assign accumulator_writes = (accumulator_write && accumulator_write_select == 1'(j)) || clear_write;
     assign readout_reads = readout_read && readout_read_select == 1'(j);
-    assign address = accumulator_writes ? accumulator_write_address
+    assign address = accumulator_writes ? write_address
                    : accumulator_reads ? accumulator_read_address
                    : readout_read_address;
 
@@ -370,6 +402,8 @@ module cfp_perfusion #(
     assert property (@(posedge unit_clk) disable iff (!reset_n) !(accumulator_reads && accumulator_writes));
     assert property (@(posedge unit_clk) disable iff (!reset_n) !(readout_reads && (accumulator_reads || accumulator_writes)));
   end
+
+  assert property (@(posedge unit_clk) disable iff (!reset_n) !clear_write || accumulator_write_data == '0);
 
   assign status_armed = state == WAIT || state == ACQUIRE;
   assign status_readout = state == DRAIN || state == READOUT;

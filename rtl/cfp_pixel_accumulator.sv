@@ -7,7 +7,8 @@
 // after or four and more. The group add takes two steps, low half then high
 // half, which is safe because a lane's next depth comes four or more steps
 // later. The stage registers have their own clock gate, open on a step that
-// brings an item or finds one in the stages.
+// brings an item or finds one in the stages. Once the stages are empty the
+// write data is zero, which the perfusion unit's pixel clear writes.
 module cfp_pixel_accumulator #(
   parameter int NUM_LANES = 4
 ) (
@@ -203,8 +204,9 @@ module cfp_pixel_accumulator #(
       update.valid <= group.valid;
       update.select <= group.lane[0] ^ (ROW_SELECT & row[0]);
       update.address <= {group.lane[1], row};
-      update.first_frame <= group.first_frame;
-      update.power <= pixel_power;
+      // A bubble is a frame-0 update of zero power, so the write data behind the last item is zero.
+      update.first_frame <= group.first_frame || !group.valid;
+      update.power <= group.valid ? pixel_power : '0;
 
       waiting <= update;
       adding <= waiting;
