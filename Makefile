@@ -465,3 +465,18 @@ fault-bench: $(FAULT_BENCH_DIR)/tarboro_cfp_faults_tb
 		if [ "$$last" = "BENCH PASS" ]; then echo "PASS +test=$$t ($$ms ms)"; \
 		else echo "FAIL +test=$$t ($$ms ms): $$last, see $(FAULT_BENCH_DIR)/$$t.log"; status=1; fi; \
 	done; exit $$status
+
+# each fault planted again in a copy of the RTL must fail its own run
+FAULT_BAD_DIR ?= $(ROOT)/build/fault_bench_bad
+.PHONY: fault-bench-bad
+fault-bench-bad:
+	for test in $(FAULT_BENCH_TESTS); do \
+		rm -rf $(FAULT_BAD_DIR)/$$test && mkdir -p $(FAULT_BAD_DIR)/$$test && cp -r rtl $(FAULT_BAD_DIR)/$$test/rtl && \
+		patch -s --fuzz=0 --no-backup-if-mismatch -p1 -d $(FAULT_BAD_DIR)/$$test \
+			< tests/cases/fault_bench_bad/$$test.patch || exit 1; \
+		$(MAKE) -s fault-bench FAULT_BENCH_DIR=$(FAULT_BAD_DIR)/$$test/build FAULT_BENCH_TESTS=$$test \
+			FAULT_BENCH_RTL="$$(echo $(FAULT_BENCH_RTL) | sed "s|rtl/|$(FAULT_BAD_DIR)/$$test/rtl/|g")" \
+			> $(FAULT_BAD_DIR)/$$test.txt 2>&1; \
+		cat $(FAULT_BAD_DIR)/$$test.txt; \
+		grep -q "^FAIL +test=$$test" $(FAULT_BAD_DIR)/$$test.txt || exit 1; \
+	done

@@ -197,7 +197,7 @@ This is the least-squares line P(f) = a + b f over f = 1 .. F, with b the slope.
 Result port
 -----------
 
-``res_valid`` and ``res_ready`` form a standard valid/ready handshake. A word is transferred in a cycle where both are high. While ``res_valid`` is high and ``res_ready`` low, ``res_data`` holds. Estimator words have priority over perfusion words, because the sweep has a deadline and the fit can wait. Neither kind is ever lost inside the block. The order among estimator words is the sweep order, the order among perfusion words is the read-out order, and the two kinds interleave in any order.
+``res_valid`` and ``res_ready`` form a standard valid/ready handshake. A word is transferred in a cycle where both are high. While ``res_valid`` is high and ``res_ready`` low, ``res_data`` holds. Estimator words have priority over perfusion words, because the sweep has a deadline and the fit can wait. Neither kind is ever lost inside the block, except the perfusion words of a read-out that an ARM abandons. The order among estimator words is the sweep order, the order among perfusion words is the read-out order, and the two kinds interleave in any order.
 
 .. table:: Estimator word (``res_data[63]`` = 0)
 
@@ -268,7 +268,7 @@ The APB slave has zero wait states except where stated. Addresses are byte addre
 
 Configuration and commands reach the core as a snapshot over a free-running handshake between the clocks, and ``STATUS``, ``ERROR_COUNT`` and ``DROP_COUNT`` come back the same way. A register write reaches the core, and a core event reaches these registers, within 16 ``apb_clk`` cycles. The core applies ``ENABLE`` and ``ENSEMBLE_LENGTH`` only between ensembles (an ensemble in progress finishes with its own length), and the perfusion settings at ARM. ARM and CLEAR travel as sequence bits and act exactly once each. A write that sets ARM or CLEAR waits, with ``apb_pready`` low, until every earlier ARM or CLEAR has been accepted by the core. ``ARMED``, ``READOUT``, ``DONE`` and ``FRAME`` show an accepted ARM up to 16 ``apb_clk`` cycles after ``PENDING`` has cleared, because the snapshot that clears ``PENDING`` is taken as the core accepts the ARM.
 
-ARM starts a new acquisition and clears ``DONE``. An ARM during an acquisition or a read-out abandons it, and the remaining perfusion words of that read-out are not emitted. CLEAR zeroes ``ERROR_COUNT``, ``DROP_COUNT``, ``OVERRUN``, ``STREAM_ERROR`` and ``LINE_ERROR``. It does not touch an acquisition or a read-out. An event in the same cycle as a CLEAR is counted after it.
+ARM starts a new acquisition and clears ``DONE``. An ARM during an acquisition or a read-out abandons it, and the remaining perfusion words of that read-out are not emitted, including those already waiting in the result FIFO. Only a word that is on ``res_data`` with ``res_valid`` high stays until it is taken. The words of a read-out that has finished (``READOUT`` clear) are all emitted. CLEAR zeroes ``ERROR_COUNT``, ``DROP_COUNT``, ``OVERRUN``, ``STREAM_ERROR`` and ``LINE_ERROR``. It does not touch an acquisition or a read-out. An event in the same cycle as a CLEAR is counted after it.
 
 When several requests meet, the outcome is as follows.
 

@@ -208,6 +208,8 @@ module tarboro_cfp #(
     .perfusion_valid (perfusion_valid),
     .perfusion_data  (perfusion_data),
     .perfusion_ready (perfusion_ready),
+    .readout_active  (status_readout),
+    .readout_abandon (arm && status_readout),
     .almost_full     (almost_full),
     .res_valid       (res_valid),
     .res_data        (res_data),
