@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, and a second review of the plan followed. A third review, of the bands, the estimator fence, the Metal5 budget, the clock budget and the power grid, was given only the requirements and the plan (rows T1 to T10). A fourth, of the staggered rail stacks that replaced the stacks at every rail, was given the same (rows G1 to G6); row G7 was found by the first build with them. Each row gives the failing case that was shown, its severity, the fix now in the design, and the test or run that covers it. The outcome column names the run that last exercised the row. The bench rows were last run in mutants-2, on the frozen RTL.
 
-Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release. Rows P12 to P15 are faults that release 1.1's first trial through the ECO and sign-off showed (``runs/eco-4.rst``), rows P16 to P18 those of the second (``runs/tree-1.rst``), and row P19 that of release-1.1 build 2 (``runs/release-1.1-build2.rst``).
+Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release. Rows P12 to P15 are faults that release 1.1's first trial through the ECO and sign-off showed (``runs/eco-4.rst``), rows P16 to P18 those of the second (``runs/tree-1.rst``), and row P19 that of release-1.1 build 2 (``runs/release-1.1-build2.rst``). Row P20 is the cause of build 2's setup miss. Rows F1 to F3 are function faults of release 1.1's RTL that simulation at the rated clocks showed with legal input, and they are mended together in one layout.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -357,3 +357,27 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
      - The ECO's setup repair leaves out the unbuffer move.
      - the ECO's incremental global route in every round
      - release-1.1 build 2: rounds 2 and 3 again from round 1's database, no GRT error
+   * - P20
+     - major
+     - Yosys's generic mapping inside ``synth`` flattened the Sklansky map of each lane's ``power_sum + power_carry`` into a ripple of 49 cells ahead of the exponent, and build 2's ECO ended at -0.077 ns on it (lane 1 into ``new_exponent``). Repair cannot restructure an adder, and synthesis without the generic mapping added 7,000 cells.
+     - The three adds of ``cfp_sums_add`` are Brent-Kung prefix adders (``cfp_prefix_adder``) whose merge nodes are kept through synthesis.
+     - flow synthesis; setup slack of the release run
+     - flow synthesis: ``u_add`` 21 cells deep to the exponent (was 51), 84,896 logic cells of 93,000; the release run's slack is open
+   * - F1
+     - major
+     - An ARM or CLEAR written up to four core cycles before ``rst_n`` was acted on after the release whenever the snapshot in flight predated the write, because the core took that snapshot as its command baseline. Software then got two ARMs.
+     - The core ignores the sequence bits of its first capture after its reset and takes the next snapshot, loaded after the reset, as its baseline.
+     - ``make fault-bench`` (``+test=reset_command``, 48 ARM and 48 CLEAR trials), also sign-off's extra bench
+     - pass; with the fault planted again 8 of 48 ARM trials arm and 8 of 48 CLEAR trials zero later counts (``make fault-bench-bad``)
+   * - F2
+     - major
+     - After an ARM during a stalled read-out, the read-out's words already in the result FIFO came out once the port resumed, 14 in the reported case.
+     - Perfusion words of a running read-out are marked in the FIFO, an abandon makes them void, and the output stage drops a void word at the head without presenting it. The word held on the port stays.
+     - ``make fault-bench`` (``+test=abandoned_readout``, three abandons at different stall points)
+     - pass; with the fault planted again 14, 14 and 3 words follow the ARMs
+   * - F3
+     - major
+     - A pixel whose group was cut off in frame 0 kept its memory word, so a later frame added to an earlier acquisition's sums or to the power-up content, and the read-out gave them as good.
+     - Every ARM clears both pixel memories (512 cycles), and an ensemble that begins during the clear starts its frame but is not accumulated. A read-out waits for the clear.
+     - ``make fault-bench`` (``+test=stale_pixels``, two rounds at DECIMATION 64 and 32)
+     - pass; with the fault planted again 32 of 64 words of the zero acquisitions carry the earlier power
