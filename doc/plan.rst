@@ -31,7 +31,7 @@ A stream word carries one sample for each of the four lanes. Words arrive at mos
 
 Each lane (``cfp_lane``) pairs a positive pulse with the following inverted one. The pending positive sample waits in the state memory, and the residual of each pair is formed when the inverted sample arrives. From the second residual on, the lane accumulates R0 and R1 in the sums memory in block floating point. The first residual is only stored, and the first sums write (at pulse 3) is made without a read. So the sums memory is idle during pulses 0 to 2 of every ensemble, and the estimator uses exactly that window.
 
-The estimator (``cfp_estimator``) sweeps the four sums memories after each ensemble, one read per cycle, and turns each word into velocity (a 15-iteration vectoring CORDIC), power and decorrelation rate (a restoring divider). At full rate the window is 1536 cycles and the sweep needs 1024, so a sink that takes about two words in three keeps up. The perfusion unit (``cfp_perfusion``) taps the estimator's power, sums it into pixels, keeps S0 and U per pixel over frames, and fits each pixel's replenishment line at read-out with a sequential shift-add multiplier and a sequential divider. Results leave through a FIFO (``cfp_result_port``), estimator words first.
+The estimator (``cfp_estimator``) sweeps the four sums memories after each ensemble, one read per cycle, and turns each word into velocity (a 15-iteration vectoring CORDIC), power and decorrelation rate (a restoring divider). At full rate the window is 1536 cycles and the sweep needs 1024, so a sink that takes about two words in three keeps up. The perfusion unit (``cfp_perfusion``) taps the estimator's power, sums it into pixels, keeps S0 and U per pixel over frames, and fits each pixel's replenishment line at read-out with a sequential shift-add multiplier and a sequential divider. Each ARM clears both pixel memories, so that a pixel that no frame updates reads out as zero. Results leave through a FIFO (``cfp_result_port``), estimator words first. An ARM that abandons a read-out voids that read-out's words in the FIFO, and the output stage drops them unseen.
 
 .. table:: Units
 
@@ -65,6 +65,8 @@ Edges are counted from the port flops (edge 0). Each lane realigns its sample to
    A+5     new sums, one carry-propagate add, normalized and rounded
    A+6     sums memory written, no later than edge 8
    ======  ==================================================================
+
+The carry-propagate adds at A+5 are Brent-Kung prefix adders (``cfp_prefix_adder``) with their merge nodes kept through synthesis. Yosys's generic mapping inside ``synth`` otherwise flattens the Sklansky map of the 36-bit power add into a ripple of 49 cells ahead of the exponent, which missed setup after the ECO. Kept, the power add and the exponent are 21 cells deep.
 
 The budget is nine cycles, but the spare cycle can only go ahead of the read. One stage after the read makes the read-to-write distance even, and two break the bound. The squares of the previous residual are formed one cycle before the products of the new one, on the same four multipliers, so each lane needs four 16 x 16 radix-4 Booth multipliers and two squarers. Booth recoding follows Olivieri, "Design of synchronous and asynchronous variable-latency pipelined multipliers", Section II, without its variable-latency completion.
 
