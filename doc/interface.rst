@@ -280,7 +280,8 @@ When several requests meet, the outcome is as follows.
    APB write during a snapshot transfer                  the register changes at once, the core sees it in the next snapshot
    sweep and a lane on one sums memory                   cannot meet: the sweep is cut off at the lane's pulse 3
    estimator and perfusion words on the result port      estimator first, perfusion waits
-   ARM during a read-out                                 read-out abandoned, new acquisition starts
+   ARM during a read-out                                 read-out abandoned, its words not yet on the port dropped
+   accumulator and pixel clear on a pixel memory         cannot meet: the clear waits for the accumulator to empty, and no ensemble is accumulated while it runs
    CLEAR during counting                                 counters and sticky bits zeroed, counting goes on
    ENSEMBLE_LENGTH written during an ensemble            the ensemble and its sweep keep the old length
    ====================================================  ==========================================================
