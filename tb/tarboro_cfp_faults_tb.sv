@@ -179,6 +179,8 @@ module tarboro_cfp_faults_tb;
 
   // stream driver
 
+  longint word_cycle;   // cycle in which the last word sent is at the port
+
   // one word, then idle cycles (at least one: a word every second cycle is full rate)
   task automatic send(input bit first, input bit polarity, input int depth, input int line, input logic [127:0] data,
                       input int idle);
@@ -190,6 +192,7 @@ module tarboro_cfp_faults_tb;
     bf_depth = depth[7:0];
     bf_line = line[5:0];
     bf_data = data;
+    word_cycle = cyc;
     repeat (idle) begin
       @(posedge clk);
       #(drive_ns);
@@ -229,6 +232,10 @@ module tarboro_cfp_faults_tb;
   logic [9:0]  est_next;
   int          est_order_bad;
   string       est_order_first;
+  longint      sweep_start;   // cycle of the latest sweep's first word
+  longint      sweep_last;    // cycle of the latest estimator word
+  int          sweep_words;   // estimator words of the latest sweep
+  int          sweep_gaps;    // of which not one cycle after the word before
   bit          held;
   logic [63:0] held_word;
   int          hold_bad;
@@ -262,6 +269,16 @@ module tarboro_cfp_faults_tb;
           end
           est_order_bad++;
         end
+        // the sampled word was on the port in the cycle before this edge
+        if (res_data[61:52] == 10'd0) begin
+          sweep_start = cyc - 1;
+          sweep_words = 0;
+          sweep_gaps = 0;
+        end else if (cyc - 1 != sweep_last + 1) begin
+          sweep_gaps++;
+        end
+        sweep_last = cyc - 1;
+        sweep_words++;
         est_next++;
         est_n++;
       end
@@ -479,6 +496,25 @@ module tarboro_cfp_faults_tb;
 
   // ARM during a stalled read-out
 
+  // A lone ensemble of line 5, sent with the sink ready and nothing left to take from the port, so its sweep must
+  // start 48 cycles after its last word and run one word a cycle. After an abandon, void words left at the head of
+  // the result FIFO would hold it back.
+  task automatic idle_port_sweep(input string what, inout int seed);
+    longint est_start;
+    longint latency;
+    sink_mode = SINK_ON;
+    est_start = est_n;
+    ensemble(5, 1, seed++);
+    wait_cycles(48 + 1024 + 100);
+    latency = sweep_start - word_cycle;
+    $display("%s: sweep with the port idle started %0d cycles after the ensemble's last word, %0d words, %0d gaps",
+             what, latency, est_n - est_start, sweep_gaps);
+    check("sweep with the port idle: first word 48 cycles after the ensemble's last word, then one a cycle",
+          latency == 48 && est_n - est_start == 1024 && sweep_words == 1024 && sweep_gaps == 0,
+          $sformatf("%s: first word after %0d cycles, %0d words, %0d of them late", what, latency, est_n - est_start,
+                    sweep_gaps));
+  endtask
+
   task automatic stalled_readout(input int r, input int stall_k, input int extra_lead, inout int seed);
     longint      base;
     longint      est_base;
@@ -551,6 +587,7 @@ module tarboro_cfp_faults_tb;
     end
     check("no estimator word lost around the ARM", est_n == est_base + 1024 * (16 + extra),
           $sformatf("%s: %0d estimator words, expected %0d", what, est_n - est_base, 1024 * (16 + extra)));
+    idle_port_sweep({what, ", after the ARM"}, seed);
   endtask
 
   task automatic test_abandoned_readout();
@@ -566,6 +603,7 @@ module tarboro_cfp_faults_tb;
     wait_cycles(3000);
     est_order_on = 1'b1;
     est_next = 0;
+    idle_port_sweep("before any ARM during a read-out", seed);
     // as reported: stalled after the third word, no other traffic
     stalled_readout(1, 3, -1, seed);
     // stalled after word 40; a sweep starts during the stall behind the perfusion words in the result FIFO
@@ -710,6 +748,11 @@ module tarboro_cfp_faults_tb;
     est_next = 0;
     est_order_bad = 0;
     est_order_first = "";
+    word_cycle = 0;
+    sweep_start = 0;
+    sweep_last = 0;
+    sweep_words = 0;
+    sweep_gaps = 0;
     held = 1'b0;
     held_word = '0;
     hold_bad = 0;
