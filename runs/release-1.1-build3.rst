@@ -1,5 +1,5 @@
 release-1.1 build 3: function mends, prefix adders, and the pixel read data
-==========================================================================
+===========================================================================
 
 The third release build of release 1.1: ``make signoff NUM_CORES=12`` in a clean clone of ``eebd213`` with
 ``build/`` empty and no open items. Against build 2 it carries the mends of review rows F1 to F3 (command baseline
