@@ -362,7 +362,7 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
      - Yosys's generic mapping inside ``synth`` flattened the Sklansky map of each lane's ``power_sum + power_carry`` into a ripple of 49 cells ahead of the exponent, and build 2's ECO ended at -0.077 ns on it (lane 1 into ``new_exponent``). Repair cannot restructure an adder, and synthesis without the generic mapping added 7,000 cells.
      - The three adds of ``cfp_sums_add`` are Brent-Kung prefix adders (``cfp_prefix_adder``) whose merge nodes are kept through synthesis.
      - flow synthesis; setup slack of the release run
-     - flow synthesis: ``u_add`` 21 cells deep to the exponent (was 51), 84,896 logic cells of 93,000; release-1.1 build 3: no lane add among the failing paths, which all end at pixel memory 1's read data register (-0.274 ns after the ECO); open
+     - flow synthesis: ``u_add`` 21 cells deep to the exponent (was 51), 84,896 logic cells of 93,000; release-1.1 build 3: no lane add among the failing paths, which all end at pixel memory 1's read data register (-0.267 ns after the ECO); open
    * - F1
      - major
      - An ARM or CLEAR written up to four core cycles before ``rst_n`` was acted on after the release whenever the snapshot in flight predated the write, because the core took that snapshot as its command baseline. Software then got two ARMs.

@@ -53,6 +53,14 @@ ECO
    3      -0.274 / +0.052   -0.274 / +0.100   none
    =====  ================  ================  ========================================
 
+After the ECO, with the antenna rounds, the ECO stopped short of the margin it keeps for the trunk passes:
+
+.. code-block:: text
+
+   [INFO FLW-0990] after the ECO, slow corner: setup WNS -0.267 TNS -0.488, hold WNS 0.166 TNS 0.000
+   [INFO FLW-0990] after the ECO, fast corner: setup WNS 2.877 TNS 0.000, hold WNS 0.055 TNS 0.000
+   [ERROR FLW-1037] setup slack -0.267 ns at the slow corner, under the 0.020 ns kept for the trunk passes
+
 The lanes' adds are gone from the failing paths. Every path that repair could not mend in rounds 2 and 3 ends at the
 perfusion unit's pixel read data register (``u_perfusion/pixel_data``). On round 2's database with round 3's
 extraction, with ideal clocks:

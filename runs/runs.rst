@@ -408,9 +408,9 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
    * - release-1.1 build 3
      - release 1.1 (eebd213): mends F1 to F3, prefix adders
      - clean make signoff at 12 threads, no open items; stopped after the ECO (FLW-1037)
-     - -0.274 (after the ECO)
-     - -0.511
-     - +0.100 fast
+     - -0.267 (after the ECO)
+     - -0.488
+     - +0.055 fast
      - 0
      - 0
      - the lanes' adds pass; the miss is pixel memory 1's read data register, placed up to 1,000 um from the memory; power 79.55 mW over the stream window, routed ahead of the ECO
