@@ -61,6 +61,41 @@ After the ECO, with the antenna rounds, the ECO stopped short of the margin it k
    [INFO FLW-0990] after the ECO, fast corner: setup WNS 2.877 TNS 0.000, hold WNS 0.055 TNS 0.000
    [ERROR FLW-1037] setup slack -0.267 ns at the slow corner, under the 0.020 ns kept for the trunk passes
 
+Sign-off on the ECO's database
+------------------------------
+
+``make signoff`` stopped there. Sign-off's slack, power, IR and clock checks ran alone on a copy of the ECO's
+database (``6_eco_routed.odb``), while the trunk passes ran by hand on the original; the passes, the full sign-off,
+the own checks and the views had not finished at this record.
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 344 s
+           fail setup/func/slow_1p08V_125C: -0.26683 ns (at least 0), u_perfusion/g_pixel[1].u_pixel_ram/u_macro/A_DOUT[35] to u_perfusion/pixel_data[35]$_DFF_PN0_/D; 2 of 18213 endpoints miss, by 0.488 ns in all
+   PASS  power        4 of 4 items passed, 370 s
+           note: activity is counted from 2070 to 206875 ns of the run's 262375
+   ERROR ir           0 of 1 items passed, 370 s
+           error run: the current of wire37338, wire37341, clock_pad_eco_1_6 and 2444 more cannot be counted, since their supply pins are on no supply net
+   PASS  clocks       16 of 16 items passed, 697 s
+   figures: power_mw=80.415 period_ns=8.333 setup_slack_ns=-0.26683 hold_slack_ns=0.068963
+
+.. table:: Sign-off figures on the ECO's database
+
+   ====================================================  ======================================
+   Figure                                                build 3
+   ====================================================  ======================================
+   power over the stream window, typical corner          80.42 mW
+   clock network, registers, SRAMs, combinational        13.19, 18.87, 29.80, 18.55 mW
+   setup slow, typical, fast (func)                      -0.267, +2.070, +2.839 ns
+   hold slow, typical, fast (func)                       +0.166, +0.162, +0.069 ns
+   setup and hold slow (shift)                           +3.479, +0.166 ns
+   clk insertion slow, typical, fast                     2.789, 1.836, 1.289 ns
+   clock skew, clock slew                                0.486 ns, 111.7 ps
+   ====================================================  ======================================
+
+The IR check could not run on this database: the ECO's new cells get their supply connections only in the trunk
+passes' last session, so no drop and no current density were taken at this power.
+
 The lanes' adds are gone from the failing paths. Every path that repair could not mend in rounds 2 and 3 ends at the
 perfusion unit's pixel read data register (``u_perfusion/pixel_data``). On round 2's database with round 3's
 extraction, with ideal clocks:
