@@ -5,8 +5,8 @@
 // capture of the pixel read data and the read-out each have a gate of their
 // own on the free clock, open only while the unit's gate is open, and in
 // acquisition the accumulation steps with the estimator. Each ARM zeroes
-// both pixel memories, and an ensemble that begins during that clear still
-// counts for frames and lines but is not accumulated.
+// both pixel memories, and frame 0 starts only with an ensemble that begins
+// after that clear.
 module cfp_perfusion #(
   parameter int NUM_LANES = 4
 ) (
@@ -115,7 +115,7 @@ module cfp_perfusion #(
       first_frame = 1'b1;
     end else if (state == ACQUIRE) begin
       if (first_word) begin
-        accumulate = take && line_in_range && !(new_frame && final_frame) && !clearing;
+        accumulate = take && line_in_range && !(new_frame && final_frame);
         if (new_frame) begin
           first_frame = 1'b0;
         end
@@ -170,7 +170,7 @@ module cfp_perfusion #(
 
       case (state)
         WAIT: begin
-          if (take && first_word && new_frame) begin
+          if (accumulate) begin
             state <= ACQUIRE;
             frame_index <= '0;
             frames_started <= 6'd1;
