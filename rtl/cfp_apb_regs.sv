@@ -10,7 +10,11 @@
 // and apb_pready stays low until a status snapshot returns; it then takes the
 // core's accepted sequence bits as its own (or keeps its reset bits if the
 // core has no baseline yet), so a reset of this side alone never replays a
-// command. A reset of the core alone is handled on the core side.
+// command. After a reset of the core, a write that sets ARM or CLEAR waits
+// with apb_pready low until the core has taken its command baseline. The
+// synchronizer of that state is reset by the core's reset, so the hold starts
+// as the core's reset is asserted; its input is low until well after the
+// release, so the release cannot upset it.
 module cfp_apb_regs (
   input  logic        apb_clk,
   input  logic        apb_reset_n,
@@ -79,6 +83,8 @@ module cfp_apb_regs (
   logic        returned_arm;
   logic        returned_clear;
   logic        returned_baseline;
+  logic        command_ready;
+  logic        command_ready_sync;
 
   // access decode
   logic [9:0]  index;
@@ -108,6 +114,7 @@ module cfp_apb_regs (
     .returned_arm             (returned_arm),
     .returned_clear           (returned_clear),
     .returned_baseline        (returned_baseline),
+    .command_ready            (command_ready),
     .cfg_enable               (cfg_enable),
     .cfg_ensemble_length      (cfg_ensemble_length),
     .cfg_decimation           (cfg_decimation),
@@ -130,6 +137,13 @@ module cfp_apb_regs (
     .reset_n  (apb_reset_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
+  );
+
+  cfp_sync_bit u_ready_sync (
+    .clk      (apb_clk),
+    .reset_n  (reset_n),
+    .data_in  (command_ready),
+    .data_out (command_ready_sync)
   );
 
   // request, and the settling wait after reset
@@ -186,7 +200,7 @@ module cfp_apb_regs (
   end
 
   assign command = apb_pwrite && index == 10'd1 && (apb_pwdata[1] || apb_pwdata[2]);
-  assign blocked = !baseline || (command && pending);
+  assign blocked = !baseline || (command && (pending || !command_ready_sync));
   assign complete = apb_psel && apb_penable && apb_pready;
 
   always_comb begin
@@ -204,7 +218,7 @@ module cfp_apb_regs (
     endcase
   end
 
-  // zero wait states, except after reset and for a command behind another
+  // zero wait states, except after either reset and for a command behind another
   always_ff @(posedge apb_clk or negedge apb_reset_n) begin
     if (!apb_reset_n) begin
       apb_pready <= 1'b0;

@@ -7,7 +7,9 @@
 // that it captures, because that snapshot may have been loaded before the reset
 // and before a command written just ahead of it. It takes the sequence bits of
 // the next snapshot marked valid as its baseline and acts on none of them, so a
-// reset of the core alone never replays a command. It also holds off its first
+// reset of the core alone never replays a command. The APB side holds command
+// writes from the reset until that baseline is set, which command_ready
+// shows, so a command written after the release acts. It also holds off its first
 // acknowledge for 32 cycles: an acknowledge cut short by the reset may still be
 // on its way through the APB side's synchronizer, and the status snapshot must
 // not change until that side has either taken it or missed it.
@@ -30,6 +32,7 @@ module cfp_core_registers (
   output logic        returned_arm,
   output logic        returned_clear,
   output logic        returned_baseline,
+  output logic        command_ready,
   output logic        cfg_enable,
   output logic [4:0]  cfg_ensemble_length,
   output logic [6:0]  cfg_decimation,
@@ -73,6 +76,8 @@ module cfp_core_registers (
   );
 
   assign capture = request_sync && !acknowledge && holdoff == '1;
+
+  assign command_ready = baseline;
 
   // sequence bits after this snapshot
   always_comb begin
