@@ -57,6 +57,8 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan/stitch.tcl
+# capture flops of the pixel memories fixed at their pin edge
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place/capture_flops.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rules/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place/connect_supplies.tcl
