@@ -12,12 +12,12 @@
 // core has no baseline yet), so a reset of this side alone never replays a
 // command. After a reset of the core, a write that sets ARM or CLEAR waits
 // with apb_pready low until the core has taken its command baseline. The
-// synchronizer of that state is reset by the core's reset, so the hold starts
-// as the core's reset is asserted; its input is low until well after the
-// release, so the release cannot upset it.
+// synchronizer of that state is reset by rst_n synchronized to apb_clk, so
+// the hold starts as soon as rst_n is asserted.
 module cfp_apb_regs (
   input  logic        apb_clk,
   input  logic        apb_reset_n,
+  input  logic        core_reset_apb_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -141,7 +141,7 @@ module cfp_apb_regs (
 
   cfp_sync_bit u_ready_sync (
     .clk      (apb_clk),
-    .reset_n  (reset_n),
+    .reset_n  (core_reset_apb_n),
     .data_in  (command_ready),
     .data_out (command_ready_sync)
   );

@@ -31,6 +31,7 @@ module tarboro_cfp #(
 
   logic                    reset_n;
   logic                    apb_reset_n;
+  logic                    core_reset_apb_n;
 
   // configuration and status
   logic                    cfg_enable;
@@ -95,6 +96,14 @@ module tarboro_cfp #(
     .reset_in_n  (apb_rst_n),
     .test_mode   (test_mode),
     .reset_out_n (apb_reset_n)
+  );
+
+  // the core's reset on apb_clk, which holds commands on the APB side while the core has no baseline
+  cfp_reset_sync u_apb_core_reset (
+    .clk         (apb_clk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_reset_apb_n)
   );
 
   cfp_stream_in u_stream_in (
@@ -227,6 +236,7 @@ module tarboro_cfp #(
     .apb_prdata          (apb_prdata),
     .apb_pready          (apb_pready),
     .apb_pslverr         (apb_pslverr),
+    .core_reset_apb_n    (core_reset_apb_n),
     .clk                 (clk),
     .reset_n             (reset_n),
     .cfg_enable          (cfg_enable),

@@ -74,9 +74,9 @@ reason = "registers are word-aligned, so the byte address bits select nothing"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb_core_reset.stage1", "u_apb_core_reset.stage2"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer on clk"
+reason = "asynchronous assertion, release through a two-stage reset synchronizer on clk for the core and on apb_clk for the APB side's command hold"
 
 [[crossing]]
 scheme = "reset"
@@ -90,6 +90,11 @@ reason = "asynchronous assertion, release through the two-stage reset synchroniz
 scheme = "synchroniser"
 from = ["u_apb_regs.request", "u_apb_regs.u_core_registers.acknowledge"]
 reason = "four-phase request and acknowledge, each through a two-stage cfp_sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_core_registers.baseline"]
+reason = "the core's command baseline, a level that changes only at a core reset and at the capture after it, through a two-stage cfp_sync_bit"
 
 [[crossing]]
 scheme = "qualified"
