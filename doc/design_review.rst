@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, and a second review of the plan followed. A third review, of the bands, the estimator fence, the Metal5 budget, the clock budget and the power grid, was given only the requirements and the plan (rows T1 to T10). A fourth, of the staggered rail stacks that replaced the stacks at every rail, was given the same (rows G1 to G6); row G7 was found by the first build with them. Each row gives the failing case that was shown, its severity, the fix now in the design, and the test or run that covers it. The outcome column names the run that last exercised the row. The bench rows were last run in mutants-2, on the frozen RTL.
 
-Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release. Rows P12 to P15 are faults that release 1.1's first trial through the ECO and sign-off showed (``runs/eco-4.rst``), rows P16 to P18 those of the second (``runs/tree-1.rst``), and row P19 that of release-1.1 build 2 (``runs/release-1.1-build2.rst``). Row P20 is the cause of build 2's setup miss. Rows F1 to F3 are function faults of release 1.1's RTL that simulation at the rated clocks showed with legal input, and they are mended together in one layout.
+Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release. Rows P12 to P15 are faults that release 1.1's first trial through the ECO and sign-off showed (``runs/eco-4.rst``), rows P16 to P18 those of the second (``runs/tree-1.rst``), and row P19 that of release-1.1 build 2 (``runs/release-1.1-build2.rst``). Row P20 is the cause of build 2's setup miss and row P21 that of build 3. Rows F1 to F3 are function faults of release 1.1's RTL that simulation at the rated clocks showed with legal input, and rows F4 and F5 are faults of their mends that the same simulation showed. All five are mended together in one layout.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -363,6 +363,12 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
      - The three adds of ``cfp_sums_add`` are Brent-Kung prefix adders (``cfp_prefix_adder``) whose merge nodes are kept through synthesis.
      - flow synthesis; setup slack of the release run
      - flow synthesis: ``u_add`` 21 cells deep to the exponent (was 51), 84,896 logic cells of 93,000; release-1.1 build 3: no lane add among the failing paths, which all end at pixel memory 1's read data register (-0.267 ns after the ECO); open
+   * - P21
+     - major
+     - Build 3's ECO ended at -0.267 ns from pixel memory 1's ``A_DOUT`` to its capture flops. The placer had put the flops up to 1 mm west of the pins, next to their loads, behind 1.10 ns of wire and five buffers, where the read takes 6.79 ns of the 8.33 ns period at the slow corner.
+     - Each pixel memory's 64 capture flops are fixed in three rows above its keep-out, in pin order, before global placement (``flow/place/capture_flops.tcl``).
+     - setup slack of the release run
+     - RESULT_P21
    * - F1
      - major
      - An ARM or CLEAR written up to four core cycles before ``rst_n`` was acted on after the release whenever the snapshot in flight predated the write, because the core took that snapshot as its command baseline. Software then got two ARMs.
@@ -378,6 +384,18 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
    * - F3
      - major
      - A pixel whose group was cut off in frame 0 kept its memory word, so a later frame added to an earlier acquisition's sums or to the power-up content, and the read-out gave them as good.
-     - Every ARM clears both pixel memories (512 cycles), and an ensemble that begins during the clear starts its frame but is not accumulated. A read-out waits for the clear.
+     - Every ARM clears both pixel memories (512 cycles). A read-out waits for the clear.
      - ``make fault-bench`` (``+test=stale_pixels``, two rounds at DECIMATION 64 and 32)
      - pass; with the fault planted again 32 of 64 words of the zero acquisitions carry the earlier power
+   * - F4
+     - major
+     - The pixel clear of F3 left an ensemble of line 0 that began during the clear to start frame 0 without its power, so an ARM up to 512 cycles before such an ensemble gave a read-out whose first frame was summed as zero, unmarked.
+     - An ensemble that begins during the clear is summed. ARM drops the accumulator's items, the clear yields the memory to the accumulator's accesses and skips the rows that frame 0 has written, and a later ensemble that begins during the clear marks the acquisition bad. Starting frame 0 only after the clear was tried first, and the bench's ``arm_line`` test, which wants an ensemble right after an ARM to start frame 0, failed 20 of 64 times.
+     - ``make fault-bench`` (``+test=clear_frame``)
+     - RESULT_F4
+   * - F5
+     - major
+     - The baseline of F1 came from the core's second snapshot after its reset, which the APB side loads about 0.45 us after the release, so an ARM or CLEAR written in that time was taken into the baseline and never acted on.
+     - The core's baseline state crosses to the APB side through a synchronizer that the core's reset clears, and a write that sets ARM or CLEAR waits with ``apb_pready`` low from the core's reset until the baseline is taken.
+     - ``make fault-bench`` (``+test=reset_release_command``)
+     - RESULT_F5

@@ -151,9 +151,9 @@ The 24-LSB point is an almost uncorrelated echo (\|R1\| of 146 against R0 of 21,
 Perfusion
 ---------
 
-Software arms the perfusion unit after the destruction flash. Arming latches ``DECIMATION`` (D), ``LINES_PER_FRAME`` (N) and ``FRAME_COUNT`` (F), which hold until the read-out ends. Writes to them while armed take effect at the next arm. Arming also clears both pixel memories, writing zero to one address of each per cycle for 512 cycles. The clear starts in the cycle in which the ARM takes effect, or up to eight cycles later while pixel updates of an abandoned acquisition finish, and a read-out starts only after it. The unit works on the estimator words as they are produced, and stops with them under a stall.
+Software arms the perfusion unit after the destruction flash. Arming latches ``DECIMATION`` (D), ``LINES_PER_FRAME`` (N) and ``FRAME_COUNT`` (F), which hold until the read-out ends. Writes to them while armed take effect at the next arm. Arming also drops the pixel updates of an abandoned acquisition and clears both pixel memories, writing zero to one address of each per cycle from the cycle after the ARM takes effect. An ensemble that begins during the clear is summed like any other. Its pixel updates come first, the clear waits in a cycle in which one of them uses a memory, and a word that frame 0 has already written is skipped, so the clear takes at most 512 cycles plus one for each pixel update made meanwhile. A read-out starts only after it. The unit works on the estimator words as they are produced, and stops with them under a stall.
 
-An ensemble is seen by its first estimator word (depth 0, lane 0), which carries its line number. After an arm the unit waits for an ensemble with line 0, which starts frame 0. An ensemble whose first estimator word is produced during the clear is not accumulated, but it starts its frame and its line is checked like any other. Ensembles with other lines are ignored while it waits, without a line error. Later, each ensemble with line 0 starts the next frame. Every ensemble's line must be one more than the previous one (modulo N), and must be below N. An ensemble whose line breaks either rule sets ``STATUS.LINE_ERROR``, and one whose line is N or above is not accumulated. After the last word of line N - 1 of frame F - 1 (depth 255, last lane), or at the first ensemble of frame F if that word never came, the acquisition ends and the read-out starts. The ensemble that starts frame F is not accumulated and does not count in ``STATUS.FRAME``. An ensemble whose first estimator word is produced in the cycle in which an ARM takes effect belongs to the acquisition that the ARM abandons, so its line is still checked for ``STATUS.LINE_ERROR`` and the new acquisition waits for a later ensemble with line 0.
+An ensemble is seen by its first estimator word (depth 0, lane 0), which carries its line number. After an arm the unit waits for an ensemble with line 0, which starts frame 0, whether or not the clear has ended. Ensembles with other lines are ignored while it waits, without a line error. A later ensemble that begins before the clear has ended marks the acquisition bad. That needs a stall of several hundred cycles early in the first one's sweep. Later, each ensemble with line 0 starts the next frame. Every ensemble's line must be one more than the previous one (modulo N), and must be below N. An ensemble whose line breaks either rule sets ``STATUS.LINE_ERROR``, and one whose line is N or above is not accumulated. After the last word of line N - 1 of frame F - 1 (depth 255, last lane), or at the first ensemble of frame F if that word never came, the acquisition ends and the read-out starts. The ensemble that starts frame F is not accumulated and does not count in ``STATUS.FRAME``. An ensemble whose first estimator word is produced in the cycle in which an ARM takes effect belongs to the acquisition that the ARM abandons, so its line is still checked for ``STATUS.LINE_ERROR`` and the new acquisition waits for a later ensemble with line 0.
 
 For each lane, the powers of D adjacent depths are summed into a pixel power. G = 256 / D is the number of depth groups, and group g holds depths gD to gD + D - 1.
 
@@ -266,7 +266,7 @@ The APB slave has zero wait states except where stated. Addresses are byte addre
    13:8    ``FRAME``         frames started in the current acquisition, saturating at 63, held after the acquisition until the next ARM
    ======  ================  ==========================================================
 
-Configuration and commands reach the core as a snapshot over a free-running handshake between the clocks, and ``STATUS``, ``ERROR_COUNT`` and ``DROP_COUNT`` come back the same way. A register write reaches the core, and a core event reaches these registers, within 16 ``apb_clk`` cycles. The core applies ``ENABLE`` and ``ENSEMBLE_LENGTH`` only between ensembles (an ensemble in progress finishes with its own length), and the perfusion settings at ARM. ARM and CLEAR travel as sequence bits and act exactly once each. A write that sets ARM or CLEAR waits, with ``apb_pready`` low, until every earlier ARM or CLEAR has been accepted by the core. ``ARMED``, ``READOUT``, ``DONE`` and ``FRAME`` show an accepted ARM up to 16 ``apb_clk`` cycles after ``PENDING`` has cleared, because the snapshot that clears ``PENDING`` is taken as the core accepts the ARM.
+Configuration and commands reach the core as a snapshot over a free-running handshake between the clocks, and ``STATUS``, ``ERROR_COUNT`` and ``DROP_COUNT`` come back the same way. A register write reaches the core, and a core event reaches these registers, within 16 ``apb_clk`` cycles. The core applies ``ENABLE`` and ``ENSEMBLE_LENGTH`` only between ensembles (an ensemble in progress finishes with its own length), and the perfusion settings at ARM. ARM and CLEAR travel as sequence bits and act exactly once each. A write that sets ARM or CLEAR waits, with ``apb_pready`` low, until every earlier ARM or CLEAR has been accepted by the core, and after a core reset until the core has taken its command baseline (see Resets). ``ARMED``, ``READOUT``, ``DONE`` and ``FRAME`` show an accepted ARM up to 16 ``apb_clk`` cycles after ``PENDING`` has cleared, because the snapshot that clears ``PENDING`` is taken as the core accepts the ARM.
 
 ARM starts a new acquisition and clears ``DONE``. An ARM during an acquisition or a read-out abandons it, and the remaining perfusion words of that read-out are not emitted, including those already waiting in the result FIFO. Only a word that is on ``res_data`` with ``res_valid`` high stays until it is taken. The words of a read-out that has finished (``READOUT`` clear) are all emitted. CLEAR zeroes ``ERROR_COUNT``, ``DROP_COUNT``, ``OVERRUN``, ``STREAM_ERROR`` and ``LINE_ERROR``. It does not touch an acquisition or a read-out. An event in the same cycle as a CLEAR is counted after it.
 
@@ -281,7 +281,7 @@ When several requests meet, the outcome is as follows.
    sweep and a lane on one sums memory                   cannot meet: the sweep is cut off at the lane's pulse 3
    estimator and perfusion words on the result port      estimator first, perfusion waits
    ARM during a read-out                                 read-out abandoned, its words not yet on the port dropped
-   accumulator and pixel clear on a pixel memory         cannot meet: the clear waits for the accumulator to empty, and no ensemble is accumulated while it runs
+   accumulator and pixel clear on a pixel memory         the accumulator's access goes ahead and the clear waits a cycle
    CLEAR during counting                                 counters and sticky bits zeroed, counting goes on
    ENSEMBLE_LENGTH written during an ensemble            the ensemble and its sweep keep the old length
    ====================================================  ==========================================================
@@ -296,7 +296,7 @@ Resets
    =============  ==============  ===================================================================================
    Reset          Minimum length  What it does alone
    =============  ==============  ===================================================================================
-   ``rst_n``      4 ``clk``       core logic to its reset state: disabled, no ensemble, no sweep, FIFO empty, counters, sticky bits and ``DONE`` zero, perfusion idle. The stream is ignored and ``res_valid`` is low. The core takes the first snapshot after the reset as its configuration and the next one, which was loaded after the reset, as its command baseline, so no ARM or CLEAR is replayed.
+   ``rst_n``      4 ``clk``       core logic to its reset state: disabled, no ensemble, no sweep, FIFO empty, counters, sticky bits and ``DONE`` zero, perfusion idle. The stream is ignored and ``res_valid`` is low. The core takes the first snapshot after the reset as its configuration and the next one, which was loaded after the reset, as its command baseline, so no ARM or CLEAR is replayed. From the assertion until that baseline is taken, at most BOUND ``apb_clk`` cycles after the release, a write that sets ARM or CLEAR waits with ``apb_pready`` low.
    ``apb_rst_n``  4 ``apb_clk``   registers to their reset values, so the core is disabled and takes the default settings at its next ensemble boundary. ``apb_pready`` is low in reset and stays low after it until the core's command sequence has come back, so the APB side never sends a command the core has already seen. The core's counters and perfusion state are kept.
    =============  ==============  ===================================================================================
 

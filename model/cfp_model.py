@@ -14,8 +14,8 @@ DECORRELATION_SCALE = {2: 79594, 3: 59695, 4: 53063, 5: 49746, 6: 47756, 7: 4643
 # Timing bounds used only to keep every check clear of timing the
 # specification leaves open. A register write or a core event crosses
 # the clock boundary within 16 apb_clk cycles (77 clk), the estimator
-# emits a word well within PIPELINE cycles of its read, the pixel clear
-# after an ARM ends within PIXEL_CLEAR cycles of the ARM taking effect,
+# emits a word well within PIPELINE cycles of its read, a pixel clear
+# that no sweep meets ends within PIXEL_CLEAR cycles of its ARM,
 # and the block holds at most BLOCK_CAPACITY words while the result port
 # is stalled.
 CROSSING = 200

@@ -4,9 +4,9 @@
 // and the pixel memories on the unit's gated clock. The accumulation, the
 // capture of the pixel read data and the read-out each have a gate of their
 // own on the free clock, open only while the unit's gate is open, and in
-// acquisition the accumulation steps with the estimator. Each ARM zeroes
-// both pixel memories, and frame 0 starts only with an ensemble that begins
-// after that clear.
+// acquisition the accumulation steps with the estimator. Each ARM drops the
+// accumulator's items and zeroes both pixel memories, alongside the first
+// ensemble if it comes during the clear.
 module cfp_perfusion #(
   parameter int NUM_LANES = 4
 ) (
@@ -85,9 +85,13 @@ module cfp_perfusion #(
   logic [8:0]  readout_read_address;
   logic [9:0]  clear_count;
   logic        clearing;
-  logic        clear_write;
+  logic [1:0]  accessed;
+  logic [1:0]  clear_needed;
+  logic [1:0]  clear_write;
+  logic        clear_advance;
+  logic [1:0][1:0]      row_written;
+  logic [1:0][1:0][7:0] last_row;
   logic        settled;
-  logic [8:0]  write_address;
 
   cfp_clock_gate u_clock_gate (
     .clk       (clk),
@@ -111,7 +115,7 @@ module cfp_perfusion #(
     accumulate = 1'b0;
     first_frame = frame_index == '0;
     if (state == WAIT) begin
-      accumulate = take && first_word && new_frame && !clearing;
+      accumulate = take && first_word && new_frame;
       first_frame = 1'b1;
     end else if (state == ACQUIRE) begin
       if (first_word) begin
@@ -170,7 +174,7 @@ module cfp_perfusion #(
 
       case (state)
         WAIT: begin
-          if (accumulate) begin
+          if (take && first_word && new_frame) begin
             state <= ACQUIRE;
             frame_index <= '0;
             frames_started <= 6'd1;
@@ -188,7 +192,8 @@ module cfp_perfusion #(
             previous_line <= item_line;
             current_line <= item_line;
             ensemble_accumulate <= accumulate;
-            if (accumulate && item_bad) begin
+            // only the first ensemble may meet the clear, so a later one marks the acquisition
+            if (accumulate && (item_bad || clearing)) begin
               acquisition_bad <= 1'b1;
             end
             if (ends_acquisition) begin
@@ -249,30 +254,49 @@ module cfp_perfusion #(
     end
   end
 
-  // Pixel clear. After an ARM, and once the accumulator has emptied, both
-  // memories are written with zero at one address a cycle. Bit 9 of the count
-  // is set when no clear is due. An ARM during a clear lets it run on, since
-  // nothing else writes the memories meanwhile.
+  // Pixel clear. After an ARM both memories are written with zero at one
+  // address a cycle, while the first ensemble may already be summed. An
+  // access of the accumulator to a memory comes first, and the clear waits.
+  // Frame 0 writes the rows of each memory and half in rising order from row
+  // 0, so a row at or below the last one written is skipped, since it holds
+  // this acquisition's power. Bit 9 of the count is set when no clear is due.
   assign clearing = !clear_count[9];
-  assign clear_write = clearing && !accumulator_busy;
   assign settled = !clearing && !accumulator_busy;
+
+  for (genvar j = 0; j < 2; j++) begin : g_clear
+    logic half;
+
+    assign half = clear_count[8];
+    assign accessed[j] = (accumulator_read && accumulator_read_select == 1'(j))
+                      || (accumulator_write && accumulator_write_select == 1'(j));
+    assign clear_needed[j] = clearing && !(row_written[j][half] && clear_count[7:0] <= last_row[j][half]);
+    assign clear_write[j] = clear_needed[j] && !accessed[j];
+  end
+
+  assign clear_advance = clearing && !(clear_needed[0] && accessed[0]) && !(clear_needed[1] && accessed[1]);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       clear_count <= 10'h200;
+      row_written <= '0;
+      last_row <= '0;
+    end else if (arm) begin
+      clear_count <= '0;
+      row_written <= '0;
     end else begin
-      if (clear_write) begin
+      if (clear_advance) begin
         clear_count <= clear_count + 10'd1;
       end
-      if (arm) begin
-        clear_count[9] <= 1'b0;
+      if (clearing && accumulator_write) begin
+        row_written[accumulator_write_select][accumulator_write_address[8]] <= 1'b1;
+        last_row[accumulator_write_select][accumulator_write_address[8]] <= accumulator_write_address[7:0];
       end
     end
   end
 
   // In acquisition the accumulation steps with the estimator, otherwise it
-  // drains freely. During a clear it only drains what the ARM abandoned.
-  assign step = ((state == WAIT || state == ACQUIRE) && !clearing) ? advance : 1'b1;
+  // drains freely.
+  assign step = (state == WAIT || state == ACQUIRE) ? advance : 1'b1;
 
   // The accumulator's gate needs no term of the unit's gate. Its items come
   // only in the wait and acquire states, which follow an ARM or themselves,
@@ -285,6 +309,7 @@ module cfp_perfusion #(
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .step             (step),
+    .flush            (arm),
     .item_valid       (accumulate && !arm),
     .item_lane        (item_lane),
     .item_depth       (item_depth),
@@ -362,9 +387,6 @@ module cfp_perfusion #(
     .gated_clk (capture_clk)
   );
 
-  // the clear writes the accumulator's data, which is zero while it is empty
-  assign write_address = clear_write ? clear_count[8:0] : accumulator_write_address;
-
   // pixel memories, selected by lane bit 0 with four lanes
   for (genvar j = 0; j < 2; j++) begin : g_pixel
     logic       accumulator_reads;
@@ -373,18 +395,19 @@ module cfp_perfusion #(
     logic [8:0] address;
 
     assign accumulator_reads = accumulator_read && accumulator_read_select == 1'(j);
-    assign accumulator_writes = (accumulator_write && accumulator_write_select == 1'(j)) || clear_write;
+    assign accumulator_writes = accumulator_write && accumulator_write_select == 1'(j);
     assign readout_reads = readout_read && readout_read_select == 1'(j);
-    assign address = accumulator_writes ? write_address
+    assign address = accumulator_writes ? accumulator_write_address
                    : accumulator_reads ? accumulator_read_address
+                   : clear_write[j] ? clear_count[8:0]
                    : readout_read_address;
 
     cfp_sram_512x64 u_pixel_ram (
       .clk        (unit_clk),
-      .enable     (accumulator_reads || accumulator_writes || readout_reads),
-      .write      (accumulator_writes),
+      .enable     (accumulator_reads || accumulator_writes || clear_write[j] || readout_reads),
+      .write      (accumulator_writes || clear_write[j]),
       .address    (address),
-      .write_data (accumulator_write_data),
+      .write_data (accumulator_writes ? accumulator_write_data : '0),
       .write_mask ('1),
       .read_data  (read_data[j])
     );
@@ -400,10 +423,8 @@ module cfp_perfusion #(
 
     // the accumulation cadence never puts two accesses on one memory
     assert property (@(posedge unit_clk) disable iff (!reset_n) !(accumulator_reads && accumulator_writes));
-    assert property (@(posedge unit_clk) disable iff (!reset_n) !(readout_reads && (accumulator_reads || accumulator_writes)));
+    assert property (@(posedge unit_clk) disable iff (!reset_n) !(readout_reads && (accumulator_reads || accumulator_writes || clear_write[j])));
   end
-
-  assert property (@(posedge unit_clk) disable iff (!reset_n) !clear_write || accumulator_write_data == '0);
 
   assign status_armed = state == WAIT || state == ACQUIRE;
   assign status_readout = state == DRAIN || state == READOUT;

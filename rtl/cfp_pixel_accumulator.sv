@@ -7,8 +7,8 @@
 // after or four and more. The group add takes two steps, low half then high
 // half, which is safe because a lane's next depth comes four or more steps
 // later. The stage registers have their own clock gate, open on a step that
-// brings an item or finds one in the stages. Once the stages are empty the
-// write data is zero, which the perfusion unit's pixel clear writes.
+// brings an item or finds one in the stages, and on a flush, which drops
+// every item in them.
 module cfp_pixel_accumulator #(
   parameter int NUM_LANES = 4
 ) (
@@ -16,6 +16,7 @@ module cfp_pixel_accumulator #(
   input  logic        reset_n,
   input  logic        scan_en,
   input  logic        step,
+  input  logic        flush,
   input  logic        item_valid,
   input  logic [1:0]  item_lane,
   input  logic [7:0]  item_depth,
@@ -151,7 +152,7 @@ module cfp_pixel_accumulator #(
   assign new_u = adding.first_frame ? 35'(adding.power) : u_sum_bits + {u_carry_bits, 1'b0};
 
   // A step with no item and every stage empty would load only bubbles.
-  assign stage_open = step && (item_valid || busy);
+  assign stage_open = (step && (item_valid || busy)) || (flush && busy);
 
   cfp_clock_gate u_clock_gate (
     .clk       (clk),
@@ -215,6 +216,16 @@ module cfp_pixel_accumulator #(
       writing.select <= adding.select;
       writing.address <= adding.address;
       writing.data <= {new_s0, new_u};
+
+      if (flush) begin
+        sample.valid <= 1'b0;
+        partial.valid <= 1'b0;
+        group.valid <= 1'b0;
+        update.valid <= 1'b0;
+        waiting.valid <= 1'b0;
+        adding.valid <= 1'b0;
+        writing.valid <= 1'b0;
+      end
     end
   end
 
