@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-proc free {x0 y0 x1 y1} {
-  foreach box $::taken {
+proc free {taken x0 y0 x1 y1} {
+  foreach box $taken {
     lassign $box bx0 by0 bx1 by1
     if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
       return 0
@@ -85,7 +85,7 @@ foreach macro [$block getInsts] {
     if {[$rbox yMin] < [$mbox yMax] || [llength $targets] == $row_count} {
       continue
     }
-    if {[free [$mbox xMin] [$rbox yMin] [$mbox xMax] [$rbox yMax]]} {
+    if {[free $taken [$mbox xMin] [$rbox yMin] [$mbox xMax] [$rbox yMax]]} {
       lappend targets $row
     }
   }
