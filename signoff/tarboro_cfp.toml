@@ -93,7 +93,7 @@ reason = "four-phase request and acknowledge, each through a two-stage cfp_sync_
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.u_core_registers.baseline"]
+from = ["u_apb_regs.u_core_registers.command_ready"]
 reason = "the core's command baseline, a level that changes only at a core reset and at the capture after it, through a two-stage cfp_sync_bit"
 
 [[crossing]]
