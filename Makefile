@@ -438,7 +438,7 @@ eco-trunk: platform
 
 # function fault bench, also sign-off's extra bench
 FAULT_BENCH_DIR ?= $(ROOT)/build/fault_bench
-FAULT_BENCH_TESTS = reset_command abandoned_readout stale_pixels
+FAULT_BENCH_TESTS = reset_command abandoned_readout stale_pixels clear_frame reset_release_command
 FAULT_BENCH_RTL = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 FAULT_BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FAULT_BENCH_MODELS = $(foreach m,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['macros']))"),\

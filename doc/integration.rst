@@ -289,7 +289,7 @@ Resets
    =============  ==============  ===================================================================================
    Reset          Minimum length  What it does alone
    =============  ==============  ===================================================================================
-   ``rst_n``      4 ``clk``       The core logic returns to its reset state (disabled, FIFO empty, counters, sticky bits and ``DONE`` zero, perfusion idle), the stream is ignored and ``res_valid`` is low. The core takes the first snapshot after the reset as its configuration and the next one as its command baseline, so no ARM or CLEAR is replayed. Until that baseline is taken, at most BOUND ``apb_clk`` cycles after the release, a write that sets ARM or CLEAR waits with ``apb_pready`` low.
+   ``rst_n``      4 ``clk``       The core logic returns to its reset state (disabled, FIFO empty, counters, sticky bits and ``DONE`` zero, perfusion idle), the stream is ignored and ``res_valid`` is low. The core takes the first snapshot after the reset as its configuration and the next one as its command baseline, so no ARM or CLEAR is replayed. Until that baseline is taken, at most 24 ``apb_clk`` cycles after the release, a write that sets ARM or CLEAR waits with ``apb_pready`` low.
    ``apb_rst_n``  4 ``apb_clk``   The registers return to their reset values, so the core is disabled and takes the default settings at its next ensemble boundary. ``apb_pready`` stays low until the core's command sequence has come back. The core's counters and perfusion state are kept.
    =============  ==============  ===================================================================================
 

@@ -296,7 +296,7 @@ Resets
    =============  ==============  ===================================================================================
    Reset          Minimum length  What it does alone
    =============  ==============  ===================================================================================
-   ``rst_n``      4 ``clk``       core logic to its reset state: disabled, no ensemble, no sweep, FIFO empty, counters, sticky bits and ``DONE`` zero, perfusion idle. The stream is ignored and ``res_valid`` is low. The core takes the first snapshot after the reset as its configuration and the next one, which was loaded after the reset, as its command baseline, so no ARM or CLEAR is replayed. From the assertion until that baseline is taken, at most BOUND ``apb_clk`` cycles after the release, a write that sets ARM or CLEAR waits with ``apb_pready`` low.
+   ``rst_n``      4 ``clk``       core logic to its reset state: disabled, no ensemble, no sweep, FIFO empty, counters, sticky bits and ``DONE`` zero, perfusion idle. The stream is ignored and ``res_valid`` is low. The core takes the first snapshot after the reset as its configuration and the next one, which was loaded after the reset, as its command baseline, so no ARM or CLEAR is replayed. From the assertion until that baseline is taken, at most 24 ``apb_clk`` cycles after the release, a write that sets ARM or CLEAR waits with ``apb_pready`` low.
    ``apb_rst_n``  4 ``apb_clk``   registers to their reset values, so the core is disabled and takes the default settings at its next ensemble boundary. ``apb_pready`` is low in reset and stays low after it until the core's command sequence has come back, so the APB side never sends a command the core has already seen. The core's counters and perfusion state are kept.
    =============  ==============  ===================================================================================
 

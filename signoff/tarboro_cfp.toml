@@ -22,11 +22,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# commands around a core reset, an abandoned read-out, pixels of an earlier acquisition (make fault-bench)
+# commands before and after a core reset, an abandoned read-out, pixels of an earlier acquisition, an ensemble
+# during the pixel clear (make fault-bench)
 [[extra_bench]]
 top = "tarboro_cfp_faults_tb"
 files = ["tb/tarboro_cfp_faults_tb.sv"]
-plusargs = ["+test=reset_command", "+test=abandoned_readout", "+test=stale_pixels"]
+plusargs = ["+test=reset_command", "+test=abandoned_readout", "+test=stale_pixels", "+test=clear_frame",
+            "+test=reset_release_command"]
 timescale = "1ns/1ps"
 
 # power over the sustained stream of the workload run, from its first word to its last (make power-window)

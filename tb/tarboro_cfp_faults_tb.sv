@@ -1,5 +1,5 @@
-// Runs of tarboro_cfp for commands around a core reset, an ARM during a stalled read-out and pixels
-// left from an earlier acquisition, one test each
+// Runs of tarboro_cfp for commands around a core reset and just after its release, an ARM during a stalled
+// read-out, pixels left from an earlier acquisition and an ensemble of line 0 during the pixel clear, one test each
 `timescale 1ns/1ps
 
 module tarboro_cfp_faults_tb;
@@ -111,6 +111,8 @@ module tarboro_cfp_faults_tb;
   // APB master
 
   event apb_done;   // the rising apb_clk edge at which a transfer completes (and a write takes effect)
+  real  apb_complete_ns;   // latest transfer: its completing edge
+  int   apb_waits;         // and its wait states
 
   task automatic apb(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
     int waits;
@@ -130,7 +132,9 @@ module tarboro_cfp_faults_tb;
           $sformatf("access to 0x%03h (write %0d): pready %0d pslverr %0d after %0d waits", addr, write, apb_pready,
                     apb_pslverr, waits));
     rdata = apb_prdata;
+    apb_waits = waits;
     @(posedge apb_clk);
+    apb_complete_ns = $realtime;
     -> apb_done;
     #(APB_SKEW_NS);
     apb_psel = 1'b0;
@@ -228,6 +232,9 @@ module tarboro_cfp_faults_tb;
   longint      est_n;         // estimator words taken
   longint      perf_n;        // perfusion words taken
   logic [63:0] perf_words [$];
+  longint      perf_est [$];  // estimator words taken before each perfusion word
+  bit          est_keep;      // estimator words are kept in est_words
+  logic [63:0] est_words [$];
   bit          est_order_on;  // estimator words must follow the sweep order, all good
   logic [9:0]  est_next;
   int          est_order_bad;
@@ -260,6 +267,7 @@ module tarboro_cfp_faults_tb;
       if (res_data[63]) begin
         perf_n++;
         perf_words.push_back(res_data);
+        perf_est.push_back(est_n);
       end else begin
         if (est_order_on && (res_data[62] || res_data[61:52] != {est_next[1:0], est_next[9:2]})) begin
           if (est_order_bad == 0) begin
@@ -281,6 +289,9 @@ module tarboro_cfp_faults_tb;
         sweep_words++;
         est_next++;
         est_n++;
+        if (est_keep) begin
+          est_words.push_back(res_data);
+        end
       end
     end
   end
@@ -296,6 +307,28 @@ module tarboro_cfp_faults_tb;
       endcase
     end
   endtask
+
+  // commands and first estimator words of line 0 seen inside the block
+
+  longint      arm_pulses;
+  longint      arm_cycle;          // of the latest ARM
+  longint      clear_pulses;
+  logic [15:0] errors_at_clear;    // ERROR_COUNT that the latest CLEAR zeroed
+  longint      line_start_cycles [$];
+
+  always @(posedge clk) begin
+    if (dut.arm) begin
+      arm_pulses++;
+      arm_cycle = cyc;
+    end
+    if (dut.u_apb_regs.u_core_registers.clear) begin
+      clear_pulses++;
+      errors_at_clear = dut.u_apb_regs.u_core_registers.error_count;
+    end
+    if (dut.word_valid && dut.advance && dut.word_data[61:52] == 10'd0 && dut.word_line == 6'd0) begin
+      line_start_cycles.push_back(cyc);
+    end
+  end
 
   // perfusion word fields
   function automatic string pixel(input logic [63:0] w);
@@ -492,6 +525,192 @@ module tarboro_cfp_faults_tb;
              counted_trials, counted_errors);
     check("bench: errors were counted after the release in most CLEAR trials", counted_trials >= 40,
           $sformatf("only %0d of 48", counted_trials));
+  endtask
+
+  // commands written just after a core reset
+
+  real   longest_release;   // apb_clk cycles from the release to the completing edge of a held write, longest
+  string longest_release_what;
+  int    held_offset;       // latest apb_clk edge after the release at which a write started and was held
+  int    longest_waits;
+  string longest_waits_what;
+  int    cleared_trials;    // CLEAR trials in which the CLEAR zeroed a non-zero ERROR_COUNT
+  int    early_acted;
+  int    early_dropped;
+  real   early_longest_release;
+  int    early_longest_waits;
+
+  // One trial with the core enabled and idle: rst_n is asserted at a varied point of a clk cycle and held 4 cycles,
+  // and the command's write starts at the offset-th rising apb_clk edge after the release. early: rst_n is asserted
+  // 4 to 29 ns before the rising apb_clk edge that starts the write, so the write starts in reset.
+  task automatic release_trial(input bit clear, input int t, input int offset, input bit early);
+    real         release_ns;
+    real         lead_ns;
+    real         from_release;
+    int          waits;
+    longint      arms;
+    longint      clears;
+    longint      acts;
+    bit          ok;
+    logic [31:0] command;
+    logic [31:0] status;
+    logic [31:0] count;
+    string       name;
+    string       outcome;
+    string       what;
+
+    command = clear ? (C_ENABLE | C_CLEAR) : (C_ENABLE | C_ARM);
+    name = "ARM";
+    if (clear) begin
+      name = "CLEAR";
+    end
+    core_reset();
+    poll(R_STATUS, S_ENABLED | S_ARMED | S_READOUT | S_PENDING, S_ENABLED, 10000.0, ok, status);
+    check("core idle and enabled before the trial's reset", ok, $sformatf("trial %0d: STATUS 0x%02h", t, status));
+
+    // a new phase of apb_clk against clk
+    apb_stretch_ns = 0.9 + real'((t * 23) % 39);
+    repeat (2) @(posedge apb_clk);
+    arms = arm_pulses;
+    clears = clear_pulses;
+
+    if (!early) begin
+      #(0.3 + real'((t * 5) % 8) / 8.0 * period_ns);
+      core_reset();
+      release_ns = $realtime;
+      what = $sformatf("%s trial %0d, write from apb_clk edge %0d after the release", name, t, offset);
+      // stream errors are counted from the release until the CLEAR's write is about to complete
+      if (clear) begin
+        stream_done = 1'b0;
+        error_pause_ns = 1.0e9;
+        error_resume_ns = 1.0e9;
+        error_end_ns = 1.0e9;
+      end
+      repeat (offset) @(posedge apb_clk);
+      fork
+        write(R_CONTROL, command);
+        if (clear) begin
+          wait (apb_psel && apb_penable && apb_pready);
+          error_end_ns = $realtime;
+        end
+      join
+    end else begin
+      lead_ns = 4.0 + real'((t * 7) % 26);
+      what = $sformatf("%s trial %0d, write started %0.1f ns after rst_n fell", name, t, lead_ns);
+      @(posedge apb_clk);
+      #(2.0 * APB_HALF_NS - lead_ns);
+      fork
+        begin
+          core_reset();
+          release_ns = $realtime;
+        end
+        write(R_CONTROL, command);
+      join
+    end
+    from_release = (apb_complete_ns - release_ns) / (2.0 * APB_HALF_NS);
+    waits = apb_waits;
+
+    if (clear && !early) begin
+      wait (stream_done);
+      poll(R_ERRORS, 32'hFFFF, 32'd0, 3000.0, ok, count);
+      #(1000.0);
+      read(R_ERRORS, count);
+    end else begin
+      poll(R_STATUS, S_PENDING, 32'd0, 3000.0, ok, status);
+      #(2000.0);
+    end
+    read(R_STATUS, status);
+    acts = clear ? clear_pulses - clears : arm_pulses - arms;
+
+    if (early) begin
+      outcome = "acted";
+      if (acts == 0) begin
+        outcome = "dropped";
+      end else if (acts > 1) begin
+        outcome = $sformatf("acted %0d times", acts);
+      end
+      $display("%s: completed %0.2f apb_clk cycles after the release, %0d wait states, %s", what, from_release,
+               waits, outcome);
+      check("a command written in reset acts once or is dropped, never twice", acts <= 1,
+            $sformatf("%s: acted %0d times", what, acts));
+      check("PENDING clears after a command written in reset, ARMED shows whether an ARM acted",
+            !status[7] && (clear || status[1] == (acts == 1)),
+            $sformatf("%s: acted %0d times, STATUS 0x%02h", what, acts, status));
+      if (acts == 1) begin
+        early_acted++;
+      end else begin
+        early_dropped++;
+      end
+      if (from_release > early_longest_release) begin
+        early_longest_release = from_release;
+      end
+      if (waits > early_longest_waits) begin
+        early_longest_waits = waits;
+      end
+      return;
+    end
+
+    if (waits > 0 && from_release > longest_release) begin
+      longest_release = from_release;
+      longest_release_what = what;
+    end
+    if (waits > 0 && offset > held_offset) begin
+      held_offset = offset;
+    end
+    if (waits > longest_waits) begin
+      longest_waits = waits;
+      longest_waits_what = what;
+    end
+    if (clear) begin
+      check("CLEAR written after the release acts once", acts == 1, $sformatf("%s: acted %0d times", what, acts));
+      check("CLEAR written after the release zeroes ERROR_COUNT and the sticky bits, PENDING clears",
+            count == 0 && (status & (S_STREAM_ERROR | S_PENDING)) == 0,
+            $sformatf("%s: ERROR_COUNT %0d, STATUS 0x%02h", what, count, status));
+      if (acts == 1 && errors_at_clear != 0) begin
+        cleared_trials++;
+      end
+    end else begin
+      check("ARM written after the release acts once", acts == 1, $sformatf("%s: acted %0d times", what, acts));
+      check("ARM written after the release: STATUS ARMED at FRAME 0, PENDING clears",
+            (status & (S_ENABLED | S_ARMED | S_READOUT | S_DONE | S_PENDING)) == (S_ENABLED | S_ARMED) &&
+            status[13:8] == 6'd0, $sformatf("%s: STATUS 0x%03h", what, status));
+    end
+  endtask
+
+  task automatic test_reset_release_command();
+    longest_release = 0.0;
+    longest_release_what = "";
+    held_offset = -1;
+    longest_waits = 0;
+    longest_waits_what = "";
+    cleared_trials = 0;
+    early_acted = 0;
+    early_dropped = 0;
+    early_longest_release = 0.0;
+    early_longest_waits = 0;
+    configure(8, 8, 16);
+    for (int t = 0; t < 68; t++) begin
+      release_trial(1'b0, t, t % 17, 1'b0);
+    end
+    for (int t = 0; t < 68; t++) begin
+      release_trial(1'b1, t, t % 17, 1'b0);
+    end
+    for (int t = 0; t < 16; t++) begin
+      release_trial(t % 2 == 1, t, 0, 1'b1);
+    end
+    $display("reset_release_command: 68 ARM and 68 CLEAR trials written 0 to 16 apb_clk edges after the release");
+    $display("  held writes: longest from the release to the completing edge %0.2f apb_clk cycles (%s)",
+             longest_release, longest_release_what);
+    $display("  most wait states: %0d apb_clk cycles (%s)", longest_waits, longest_waits_what);
+    $display("  latest start of a held write: apb_clk edge %0d after the release", held_offset);
+    $display("  CLEAR zeroed a non-zero ERROR_COUNT in %0d of 68 trials", cleared_trials);
+    $display("  16 writes started in reset: %0d acted, %0d dropped, longest %0.2f apb_clk cycles from the release, %0d wait states",
+             early_acted, early_dropped, early_longest_release, early_longest_waits);
+    check("bench: the CLEAR met counted errors in most trials", cleared_trials >= 60,
+          $sformatf("only %0d of 68", cleared_trials));
+    check("a held command completes within 24 apb_clk cycles of the release",
+          longest_release <= 24.0 && early_longest_release <= 24.0,
+          $sformatf("%0.2f and %0.2f cycles", longest_release, early_longest_release));
   endtask
 
   // ARM during a stalled read-out
@@ -724,6 +943,217 @@ module tarboro_cfp_faults_tb;
     $display("stale_pixels: %0d estimator and %0d perfusion words taken in all", est_n, perf_n);
   endtask
 
+  // an ensemble of line 0 during the pixel clear
+
+  // pixel powers of one sweep at DECIMATION 64 by lane and group, as the unit forms them from the estimator words
+  function automatic void group_powers(input int first, output longint powers [4][4], output int misplaced);
+    longint      sums [4][4];
+    logic [63:0] w;
+    misplaced = 0;
+    foreach (sums[lane, group]) begin
+      sums[lane][group] = 0;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      w = est_words[first + i];
+      if (w[62] || w[61:60] != 2'(i % 4) || w[59:52] != 8'(i / 4)) begin
+        misplaced++;
+      end
+      sums[w[61:60]][w[59:52] / 64] += longint'(w[18:0]) << w[23:19];
+    end
+    foreach (sums[lane, group]) begin
+      powers[lane][group] = (sums[lane][group] + (longint'(1) << 16)) >> 17;
+      if (powers[lane][group] > 23'h7FFFFF) begin
+        powers[lane][group] = 23'h7FFFFF;
+      end
+    end
+  endfunction
+
+  // mean and slope fields of a perfusion word for the given S0 and U over F frames
+  function automatic logic [45:0] fit(input longint s0, input longint u, input int frames);
+    longint mean;
+    longint numerator;
+    longint denominator;
+    longint slope;
+    mean = s0 / frames;
+    numerator = 6 * ((frames + 1) * s0 - 2 * u);
+    denominator = frames * (frames * frames - 1);
+    slope = numerator < 0 ? -(-numerator / denominator) : numerator / denominator;
+    if (slope > 64'sh3FFFFF) begin
+      slope = 64'sh3FFFFF;
+    end else if (slope < -64'sh400000) begin
+      slope = -64'sh400000;
+    end
+    return {23'(mean), 23'(slope)};
+  endfunction
+
+  // One trial: an ensemble of line 0 whose last word comes lead cycles after the ARM's write completes, or after
+  // the ARM takes effect inside the block, then two more ensembles of line 0, all back to back at full rate with
+  // strong echoes of different seeds.
+  task automatic clear_trial(input int lead, input bit from_arm, inout int seed, inout int during, inout int after);
+    int          est_base;
+    longint      est_start;
+    longint      perf_base;
+    longint      arms;
+    int          line_base;
+    longint      write_cycle;
+    longint      start_after_arm;
+    int          counted;
+    longint      before_readout;
+    longint      powers [3][4][4];
+    int          misplaced;
+    longint      first_power;
+    longint      second_power;
+    logic [45:0] expected;
+    logic [45:0] zero_frame;
+    bit          ok;
+    logic [31:0] status [2];
+    logic [31:0] final_status;
+    string       outcome;
+    string       what;
+
+    est_base = est_words.size();
+    est_start = est_n;
+    perf_base = perf_n;
+    arms = arm_pulses;
+    line_base = line_start_cycles.size();
+
+    // all but the last word, then the ARM, then the last word
+    for (int w = 0; w < 1023; w++) begin
+      send(w < 256, w[8], w % 256, 0, samples(1, seed, w % 256), 1);
+    end
+    write(R_CONTROL, C_ENABLE | C_ARM);
+    write_cycle = cyc;
+    if (from_arm) begin
+      wait (arm_pulses > arms);
+      @(posedge clk);
+      wait_cycles(int'(arm_cycle + lead - cyc) - 2);
+    end else begin
+      wait_cycles(lead - 1);
+    end
+    send(1'b0, 1'b1, 255, 0, samples(1, seed, 255), 1);
+    what = $sformatf("last word %0d cycles after the write, %0d after the ARM", word_cycle - write_cycle,
+                     word_cycle - arm_cycle);
+
+    // STATUS is read after each of the first two sweeps, before the next one starts
+    fork
+      begin
+        ensemble(0, 1, seed + 1);
+        ensemble(0, 1, seed + 2);
+      end
+      begin
+        for (int e = 0; e < 2; e++) begin
+          wait (est_n >= est_start + 1024 * (e + 1));
+          wait_cycles(150);
+          read(R_STATUS, status[e]);
+        end
+      end
+    join
+    seed += 3;
+    poll(R_STATUS, S_ARMED | S_READOUT | S_DONE | S_PENDING, S_DONE, 100000.0, ok, final_status);
+    wait_cycles(200);
+    check("acquisition ends with DONE, FRAME 2, no error", ok && final_status[13:8] == 6'd2 &&
+          (final_status & (S_OVERRUN | S_STREAM_ERROR | S_LINE_ERROR)) == 0,
+          $sformatf("%s: STATUS 0x%03h", what, final_status));
+    check("all estimator words out", est_words.size() == est_base + 3072,
+          $sformatf("%s: %0d estimator words", what, est_words.size() - est_base));
+    check("read-out has 16 words", perf_n - perf_base == 16, $sformatf("%s: %0d words", what, perf_n - perf_base));
+    check("one ARM, three ensembles of line 0 seen by the unit", arm_pulses == arms + 1 &&
+          line_start_cycles.size() == line_base + 3,
+          $sformatf("%s: %0d ARMs, %0d ensembles", what, arm_pulses - arms, line_start_cycles.size() - line_base));
+    if (est_words.size() != est_base + 3072 || perf_n - perf_base != 16 || arm_pulses != arms + 1 ||
+        line_start_cycles.size() != line_base + 3) begin
+      return;
+    end
+
+    // The clear takes at least 512 cycles from the cycle after the ARM. One cycle either way is left to the
+    // bench's sampling of the two events.
+    start_after_arm = line_start_cycles[line_base] - arm_cycle;
+
+    // the read-out follows the sweep of the ensemble that started frame 1
+    before_readout = perf_est[perf_base] - est_start;
+    counted = before_readout == 2048 ? 1 : (before_readout == 3072 ? 0 : -1);
+    what = $sformatf("%s, first estimator word %0d cycles after the ARM", what, start_after_arm);
+    outcome = "started";
+    if (counted == 0) begin
+      outcome = "did not start";
+    end else if (counted < 0) begin
+      outcome = "left the read-out at an unexpected point in";
+    end
+    $display("%s: the ensemble %s frame 0", what, outcome);
+    check("read-out follows the sweep of the second or third ensemble", counted >= 0,
+          $sformatf("%s: %0d estimator words before the first perfusion word", what, before_readout));
+    check("the ensemble of line 0 after the ARM starts frame 0, during the clear or after it", counted == 1,
+          $sformatf("%s: the ensemble %s frame 0", what, outcome));
+    if (counted < 0) begin
+      return;
+    end
+    if (start_after_arm <= 510) begin
+      during++;
+    end else if (start_after_arm >= 514) begin
+      after++;
+    end
+
+    // STATUS after the first sweep: armed, FRAME 1 if that ensemble started frame 0; after the second sweep
+    // FRAME 2 and the read-out running or done if it did, else still armed at FRAME 1
+    check("STATUS after the first ensemble: ARMED, FRAME counts it only if it started frame 0",
+          (status[0] & (S_ARMED | S_READOUT | S_DONE)) == S_ARMED && status[0][13:8] == 6'(counted),
+          $sformatf("%s: STATUS 0x%03h", what, status[0]));
+    check("STATUS after the second ensemble: FRAME 2 and read-out, or ARMED at FRAME 1",
+          counted == 1 ? (status[1][13:8] == 6'd2 && !status[1][1] && (status[1][2] || status[1][3]))
+                       : ((status[1] & (S_ARMED | S_READOUT | S_DONE)) == S_ARMED && status[1][13:8] == 6'd1),
+          $sformatf("%s: STATUS 0x%03h", what, status[1]));
+
+    // Each word is compared with the fit of the powers of the two ensembles that started frames 0 and 1, as the
+    // unit forms them from the estimator words taken here: S0 = P0 + P1, U = P0 + S0. A frame of zero power
+    // would give mean P1 / 2 and slope P1 instead.
+    for (int e = 0; e < 3; e++) begin
+      group_powers(est_base + 1024 * e, powers[e], misplaced);
+      check("bench: estimator words of each ensemble in sweep order and good", misplaced == 0,
+            $sformatf("%s: ensemble %0d, %0d words out of place or bad", what, e, misplaced));
+    end
+    for (int i = 0; i < 16; i++) begin
+      first_power = powers[1 - counted][i % 4][i / 4];
+      second_power = powers[2 - counted][i % 4][i / 4];
+      expected = fit(first_power + second_power, 2 * first_power + second_power, 2);
+      zero_frame = fit(second_power, second_power, 2);
+      check("bench: strong echoes give non-zero pixel powers", first_power != 0 && second_power != 0,
+            $sformatf("%s: pixel %0d powers %0d, %0d", what, i, first_power, second_power));
+      check("read-out words in order, good", in_order(perf_words[perf_base + i], i, 4) &&
+            !perf_words[perf_base + i][62], $sformatf("%s: word %0d is %s", what, i,
+            pixel(perf_words[perf_base + i])));
+      check("mean and slope are the fit of the two counted frames' powers",
+            perf_words[perf_base + i][45:0] == expected,
+            $sformatf("%s: word %0d is %s, expected mean %0d slope %0d from powers %0d, %0d", what, i,
+                      pixel(perf_words[perf_base + i]), expected[45:23], $signed(expected[22:0]), first_power,
+                      second_power));
+      check("no read-out word is the fit of a frame of zero power", perf_words[perf_base + i][45:0] != zero_frame,
+            $sformatf("%s: word %0d is %s", what, i, pixel(perf_words[perf_base + i])));
+    end
+  endtask
+
+  task automatic test_clear_frame();
+    int seed;
+    int during;
+    int after;
+    int leads [] = '{100, 300, 500, 700, 1200};
+    seed = 11;
+    during = 0;
+    after = 0;
+    configure(64, 1, 2);
+    est_keep = 1'b1;
+    foreach (leads[i]) begin
+      clear_trial(leads[i], 1'b0, seed, during, after);
+    end
+    // around the end of the clear, timed from the ARM
+    for (int lead = 461; lead <= 469; lead++) begin
+      clear_trial(lead, 1'b1, seed, during, after);
+    end
+    $display("clear_frame: the ensemble met by the ARM began during the clear in %0d trials and after it in %0d",
+             during, after);
+    check("bench: the ensemble met by the ARM came both during and after the clear", during != 0 && after != 0,
+          $sformatf("during the clear in %0d, after it in %0d", during, after));
+  endtask
+
   // start
 
   initial begin
@@ -758,6 +1188,13 @@ module tarboro_cfp_faults_tb;
     hold_bad = 0;
     hold_first = "";
     hold_cycles = 0;
+    est_keep = 1'b0;
+    apb_complete_ns = 0.0;
+    apb_waits = 0;
+    arm_pulses = 0;
+    arm_cycle = 0;
+    clear_pulses = 0;
+    errors_at_clear = '0;
     clk = 1'b0;
     apb_clk = 1'b0;
     rst_n = 1'b0;
@@ -794,10 +1231,12 @@ module tarboro_cfp_faults_tb;
     join
 
     case (test)
-      "reset_command":     test_reset_command();
-      "abandoned_readout": test_abandoned_readout();
-      "stale_pixels":      test_stale_pixels();
-      default:             check("known +test", 1'b0, $sformatf("+test=%s", test));
+      "reset_command":         test_reset_command();
+      "abandoned_readout":     test_abandoned_readout();
+      "stale_pixels":          test_stale_pixels();
+      "clear_frame":           test_clear_frame();
+      "reset_release_command": test_reset_release_command();
+      default:                 check("known +test", 1'b0, $sformatf("+test=%s", test));
     endcase
     check("valid/ready: a stalled word holds", hold_bad == 0, hold_first);
     $display("valid/ready hold rule checked in %0d stalled cycles", hold_cycles);
