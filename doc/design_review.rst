@@ -391,11 +391,11 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
      - major
      - The pixel clear of F3 left an ensemble of line 0 that began during the clear to start frame 0 without its power, so an ARM up to 512 cycles before such an ensemble gave a read-out whose first frame was summed as zero, unmarked.
      - An ensemble that begins during the clear is summed. ARM drops the accumulator's items, the clear yields the memory to the accumulator's accesses and skips the rows that frame 0 has written, and a later ensemble that begins during the clear marks the acquisition bad. Starting frame 0 only after the clear was tried first, and the bench's ``arm_line`` test, which wants an ensemble right after an ARM to start frame 0, failed 20 of 64 times.
-     - ``make fault-bench`` (``+test=clear_frame``, 14 ARMs from 124 to about 1,250 cycles ahead of the ensemble's first word, 5 of them inside the clear), also sign-off's extra bench
+     - ``make fault-bench`` (``+test=clear_frame``, 14 ARMs from 100 to 1,200 cycles ahead of the ensemble's last word, 5 of them surely inside the clear and 2 surely after it), also sign-off's extra bench
      - pass, every word the fit of both frames' powers; with the fault planted again 112 of 224 words are the fit of a zero frame (``make fault-bench-bad``)
    * - F5
      - major
      - The baseline of F1 came from the core's second snapshot after its reset, which the APB side loads about 0.45 us after the release, so an ARM or CLEAR written in that time was taken into the baseline and never acted on.
      - The core's baseline state crosses to the APB side through a synchronizer that the core's reset clears, and a write that sets ARM or CLEAR waits with ``apb_pready`` low from the core's reset until the baseline is taken.
      - ``make fault-bench`` (``+test=reset_release_command``, 68 ARM and 68 CLEAR writes from 0 to 16 ``apb_clk`` edges after the release, 16 more written during the reset), also sign-off's extra bench
-     - pass, each command acts once, held at most 16.98 ``apb_clk`` cycles after the release; with the fault planted again 40 of 68 ARMs and 39 of 68 CLEARs never act
+     - pass, each command acts once, held at most 16.98 ``apb_clk`` cycles after the release; with the fault planted again 40 of 68 ARMs never act, and 16 of 68 CLEARs leave counted errors

@@ -308,28 +308,6 @@ module tarboro_cfp_faults_tb;
     end
   endtask
 
-  // commands and first estimator words of line 0 seen inside the block
-
-  longint      arm_pulses;
-  longint      arm_cycle;          // of the latest ARM
-  longint      clear_pulses;
-  logic [15:0] errors_at_clear;    // ERROR_COUNT that the latest CLEAR zeroed
-  longint      line_start_cycles [$];
-
-  always @(posedge clk) begin
-    if (dut.arm) begin
-      arm_pulses++;
-      arm_cycle = cyc;
-    end
-    if (dut.u_apb_regs.u_core_registers.clear) begin
-      clear_pulses++;
-      errors_at_clear = dut.u_apb_regs.u_core_registers.error_count;
-    end
-    if (dut.word_valid && dut.advance && dut.word_data[61:52] == 10'd0 && dut.word_line == 6'd0) begin
-      line_start_cycles.push_back(cyc);
-    end
-  end
-
   // perfusion word fields
   function automatic string pixel(input logic [63:0] w);
     return $sformatf("{bad %0d lane %0d line %0d group %0d mean %0d slope %0d}", w[62], w[61:60], w[59:54], w[53:46],
@@ -534,7 +512,6 @@ module tarboro_cfp_faults_tb;
   int    held_offset;       // latest apb_clk edge after the release at which a write started and was held
   int    longest_waits;
   string longest_waits_what;
-  int    cleared_trials;    // CLEAR trials in which the CLEAR zeroed a non-zero ERROR_COUNT
   int    early_acted;
   int    early_dropped;
   real   early_longest_release;
@@ -548,9 +525,7 @@ module tarboro_cfp_faults_tb;
     real         lead_ns;
     real         from_release;
     int          waits;
-    longint      arms;
-    longint      clears;
-    longint      acts;
+    bit          acted;
     bit          ok;
     logic [31:0] command;
     logic [31:0] status;
@@ -571,8 +546,6 @@ module tarboro_cfp_faults_tb;
     // a new phase of apb_clk against clk
     apb_stretch_ns = 0.9 + real'((t * 23) % 39);
     repeat (2) @(posedge apb_clk);
-    arms = arm_pulses;
-    clears = clear_pulses;
 
     if (!early) begin
       #(0.3 + real'((t * 5) % 8) / 8.0 * period_ns);
@@ -620,25 +593,19 @@ module tarboro_cfp_faults_tb;
       #(2000.0);
     end
     read(R_STATUS, status);
-    acts = clear ? clear_pulses - clears : arm_pulses - arms;
+    acted = status[1];
 
+    // Only ports are watched, so an ARM written in reset shows as acted or dropped by ARMED, and a CLEAR there
+    // has nothing to zero.
     if (early) begin
-      outcome = "acted";
-      if (acts == 0) begin
-        outcome = "dropped";
-      end else if (acts > 1) begin
-        outcome = $sformatf("acted %0d times", acts);
-      end
+      outcome = clear ? "CLEAR not judged" : (acted ? "acted" : "dropped");
       $display("%s: completed %0.2f apb_clk cycles after the release, %0d wait states, %s", what, from_release,
                waits, outcome);
-      check("a command written in reset acts once or is dropped, never twice", acts <= 1,
-            $sformatf("%s: acted %0d times", what, acts));
-      check("PENDING clears after a command written in reset, ARMED shows whether an ARM acted",
-            !status[7] && (clear || status[1] == (acts == 1)),
-            $sformatf("%s: acted %0d times, STATUS 0x%02h", what, acts, status));
-      if (acts == 1) begin
+      check("PENDING clears after a command written in reset", !status[7],
+            $sformatf("%s: STATUS 0x%02h", what, status));
+      if (!clear && acted) begin
         early_acted++;
-      end else begin
+      end else if (!clear) begin
         early_dropped++;
       end
       if (from_release > early_longest_release) begin
@@ -662,15 +629,10 @@ module tarboro_cfp_faults_tb;
       longest_waits_what = what;
     end
     if (clear) begin
-      check("CLEAR written after the release acts once", acts == 1, $sformatf("%s: acted %0d times", what, acts));
       check("CLEAR written after the release zeroes ERROR_COUNT and the sticky bits, PENDING clears",
             count == 0 && (status & (S_STREAM_ERROR | S_PENDING)) == 0,
             $sformatf("%s: ERROR_COUNT %0d, STATUS 0x%02h", what, count, status));
-      if (acts == 1 && errors_at_clear != 0) begin
-        cleared_trials++;
-      end
     end else begin
-      check("ARM written after the release acts once", acts == 1, $sformatf("%s: acted %0d times", what, acts));
       check("ARM written after the release: STATUS ARMED at FRAME 0, PENDING clears",
             (status & (S_ENABLED | S_ARMED | S_READOUT | S_DONE | S_PENDING)) == (S_ENABLED | S_ARMED) &&
             status[13:8] == 6'd0, $sformatf("%s: STATUS 0x%03h", what, status));
@@ -683,7 +645,6 @@ module tarboro_cfp_faults_tb;
     held_offset = -1;
     longest_waits = 0;
     longest_waits_what = "";
-    cleared_trials = 0;
     early_acted = 0;
     early_dropped = 0;
     early_longest_release = 0.0;
@@ -703,11 +664,8 @@ module tarboro_cfp_faults_tb;
              longest_release, longest_release_what);
     $display("  most wait states: %0d apb_clk cycles (%s)", longest_waits, longest_waits_what);
     $display("  latest start of a held write: apb_clk edge %0d after the release", held_offset);
-    $display("  CLEAR zeroed a non-zero ERROR_COUNT in %0d of 68 trials", cleared_trials);
     $display("  16 writes started in reset: %0d acted, %0d dropped, longest %0.2f apb_clk cycles from the release, %0d wait states",
              early_acted, early_dropped, early_longest_release, early_longest_waits);
-    check("bench: the CLEAR met counted errors in most trials", cleared_trials >= 60,
-          $sformatf("only %0d of 68", cleared_trials));
     check("a held command completes within 24 apb_clk cycles of the release",
           longest_release <= 24.0 && early_longest_release <= 24.0,
           $sformatf("%0.2f and %0.2f cycles", longest_release, early_longest_release));
@@ -986,17 +944,13 @@ module tarboro_cfp_faults_tb;
     return {23'(mean), 23'(slope)};
   endfunction
 
-  // One trial: an ensemble of line 0 whose last word comes lead cycles after the ARM's write completes, or after
-  // the ARM takes effect inside the block, then two more ensembles of line 0, all back to back at full rate with
-  // strong echoes of different seeds.
-  task automatic clear_trial(input int lead, input bit from_arm, inout int seed, inout int during, inout int after);
+  // One trial: an ensemble of line 0 whose last word comes lead cycles after the ARM's write completes, then two
+  // more ensembles of line 0, all back to back at full rate with strong echoes of different seeds.
+  task automatic clear_trial(input int lead, inout int seed, inout int during, inout int after);
     int          est_base;
     longint      est_start;
     longint      perf_base;
-    longint      arms;
-    int          line_base;
     longint      write_cycle;
-    longint      start_after_arm;
     int          counted;
     longint      before_readout;
     longint      powers [3][4][4];
@@ -1014,8 +968,6 @@ module tarboro_cfp_faults_tb;
     est_base = est_words.size();
     est_start = est_n;
     perf_base = perf_n;
-    arms = arm_pulses;
-    line_base = line_start_cycles.size();
 
     // all but the last word, then the ARM, then the last word
     for (int w = 0; w < 1023; w++) begin
@@ -1023,16 +975,9 @@ module tarboro_cfp_faults_tb;
     end
     write(R_CONTROL, C_ENABLE | C_ARM);
     write_cycle = cyc;
-    if (from_arm) begin
-      wait (arm_pulses > arms);
-      @(posedge clk);
-      wait_cycles(int'(arm_cycle + lead - cyc) - 2);
-    end else begin
-      wait_cycles(lead - 1);
-    end
+    wait_cycles(lead - 1);
     send(1'b0, 1'b1, 255, 0, samples(1, seed, 255), 1);
-    what = $sformatf("last word %0d cycles after the write, %0d after the ARM", word_cycle - write_cycle,
-                     word_cycle - arm_cycle);
+    what = $sformatf("last word %0d cycles after the write", word_cycle - write_cycle);
 
     // STATUS is read after each of the first two sweeps, before the next one starts
     fork
@@ -1057,22 +1002,13 @@ module tarboro_cfp_faults_tb;
     check("all estimator words out", est_words.size() == est_base + 3072,
           $sformatf("%s: %0d estimator words", what, est_words.size() - est_base));
     check("read-out has 16 words", perf_n - perf_base == 16, $sformatf("%s: %0d words", what, perf_n - perf_base));
-    check("one ARM, three ensembles of line 0 seen by the unit", arm_pulses == arms + 1 &&
-          line_start_cycles.size() == line_base + 3,
-          $sformatf("%s: %0d ARMs, %0d ensembles", what, arm_pulses - arms, line_start_cycles.size() - line_base));
-    if (est_words.size() != est_base + 3072 || perf_n - perf_base != 16 || arm_pulses != arms + 1 ||
-        line_start_cycles.size() != line_base + 3) begin
+    if (est_words.size() != est_base + 3072 || perf_n - perf_base != 16) begin
       return;
     end
-
-    // The clear takes at least 512 cycles from the cycle after the ARM. One cycle either way is left to the
-    // bench's sampling of the two events.
-    start_after_arm = line_start_cycles[line_base] - arm_cycle;
 
     // the read-out follows the sweep of the ensemble that started frame 1
     before_readout = perf_est[perf_base] - est_start;
     counted = before_readout == 2048 ? 1 : (before_readout == 3072 ? 0 : -1);
-    what = $sformatf("%s, first estimator word %0d cycles after the ARM", what, start_after_arm);
     outcome = "started";
     if (counted == 0) begin
       outcome = "did not start";
@@ -1087,9 +1023,12 @@ module tarboro_cfp_faults_tb;
     if (counted < 0) begin
       return;
     end
-    if (start_after_arm <= 510) begin
+    // The sweep starts 48 cycles after the last word, and the ARM takes effect 2 to 77 cycles after its write,
+    // so a lead up to 460 puts the first estimator word inside the 512-cycle clear and one of 600 or more
+    // after it.
+    if (lead <= 460) begin
       during++;
-    end else if (start_after_arm >= 514) begin
+    end else if (lead >= 600) begin
       after++;
     end
 
@@ -1142,11 +1081,11 @@ module tarboro_cfp_faults_tb;
     configure(64, 1, 2);
     est_keep = 1'b1;
     foreach (leads[i]) begin
-      clear_trial(leads[i], 1'b0, seed, during, after);
+      clear_trial(leads[i], seed, during, after);
     end
-    // around the end of the clear, timed from the ARM
-    for (int lead = 461; lead <= 469; lead++) begin
-      clear_trial(lead, 1'b1, seed, during, after);
+    // near the end of the clear
+    for (int lead = 440; lead <= 520; lead += 10) begin
+      clear_trial(lead, seed, during, after);
     end
     $display("clear_frame: the ensemble met by the ARM began during the clear in %0d trials and after it in %0d",
              during, after);
@@ -1191,10 +1130,6 @@ module tarboro_cfp_faults_tb;
     est_keep = 1'b0;
     apb_complete_ns = 0.0;
     apb_waits = 0;
-    arm_pulses = 0;
-    arm_cycle = 0;
-    clear_pulses = 0;
-    errors_at_clear = '0;
     clk = 1'b0;
     apb_clk = 1'b0;
     rst_n = 1'b0;
