@@ -8,9 +8,12 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
+# 30 congestion iterations where GLOBAL_ROUTE_ARGS, which the congestion picture keeps, has 15. With the
+# capture flops fixed at the pixel memories, the first pass still had 2 gcells over at the west edge of lane
+# 0's band after 15 (147, 16 and 3 in the reports at 5, 10 and 15), where release 1.0 was clear after 12.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
