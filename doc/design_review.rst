@@ -368,7 +368,7 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
      - Build 3's ECO ended at -0.267 ns from pixel memory 1's ``A_DOUT`` to its capture flops. The placer had put the flops up to 1 mm west of the pins, next to their loads, behind 1.10 ns of wire and five buffers, where the read takes 6.79 ns of the 8.33 ns period at the slow corner.
      - Each pixel memory's 64 capture flops are fixed in three rows above its keep-out, in pin order, before global placement (``flow/place/capture_flops.tcl``).
      - setup slack of the release run
-     - RESULT_P21
+     - release-1.1 build 4: no ECO round had a miss at the pixel read data, and the ECO ended at +0.059 ns setup slow, +0.088 ns hold fast (build 3: -0.267 ns); sign-off not yet run
    * - F1
      - major
      - An ARM or CLEAR written up to four core cycles before ``rst_n`` was acted on after the release whenever the snapshot in flight predated the write, because the core took that snapshot as its command baseline. Software then got two ARMs.

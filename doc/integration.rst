@@ -330,7 +330,7 @@ The supplies are ``VDD`` and ``VSS``, each with 41 pin shapes on TopMetal1, 2.20
 
 The drop was computed with ideal supplies at the 41 pin shapes of each rail, so the chip's grid and its drop come on top.
 
-Release 1.1 takes the power over the sustained stream of the workload run, from its first stream word to its last (2,070 to 206,875 ns of the run's 262,375 ns), against the specification's goal of 90 mW at the typical corner. On release-1.1 build 3's ECO database it is 80.42 mW, 29.80 mW of it in the SRAMs. That build did not pass sign-off, so the figure is not a signed-off one, and the drop and the current density at that power have not been taken.
+Release 1.1 takes the power over the sustained stream of the workload run, from its first stream word to its last (2,070 to 206,875 ns of the run's 262,375 ns), against the specification's goal of 90 mW at the typical corner. On release-1.1 build 4's routed database ahead of the ECO it is 80.52 mW, 29.85 mW of it in the SRAMs. That build has not passed sign-off yet, so the figure is not a signed-off one, and the drop and the current density at that power have not been taken.
 
 Reserved Metal5 tracks
 ----------------------
