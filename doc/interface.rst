@@ -102,7 +102,7 @@ Each sample reaches its sums-memory write at most nine cycles after it is captur
 Estimator sweep
 ---------------
 
-Ten cycles after an ensemble ends (counted from the cycle in which its last word, or the word that cut it off, is at the port), the estimator reads the sums memories depth by depth and lane by lane (depth 0 lane 0, depth 0 lane 1, ... depth 255 lane 3), one read per cycle when the result port is not stalled, and emits one estimator word for each read, in the same order. P, the bad mark and the line number of the ensemble travel with its sweep, so register writes made meanwhile do not reach it. With the result port idle, the first word of a sweep is on ``res_valid`` 48 cycles after the cycle in which the ensemble's last word (or the word that cut it off) is at the port, and the others follow one a cycle.
+Ten cycles after an ensemble ends (counted from the cycle in which its last word, or the word that cut it off, is at the port), the estimator reads the sums memories depth by depth and lane by lane (depth 0 lane 0, depth 0 lane 1, ... depth 255 lane 3), one read per cycle when the result port is not stalled, and emits one estimator word for each read, in the same order. P, the bad mark and the line number of the ensemble travel with its sweep, so register writes made meanwhile do not reach it. With the result port idle, the first word of a sweep is on ``res_valid`` 48 cycles after the cycle in which the ensemble's last word (or the word that cut it off) is at the port, and the others follow one a cycle, except that no word is loaded for the port in the cycle in which an ARM abandons a read-out.
 
 The sweep must end before the lanes need the sums memories again, at the first accepted word of pulse 3 of the next ensemble. At full rate that is 1536 cycles after the last word, and the sweep needs 1024. If the sweep has not finished by then, because the result port was stalled, the reads not yet made are dropped. ``STATUS.OVERRUN`` is set and ``DROP_COUNT`` grows by the number of words not emitted. Words already read are emitted normally. A sweep that is not stalled and is cut off by a first word of pulse 3 that comes t cycles after the swept ensemble's last word (or the word that ended it) has made t - 8 reads (0 to 1024). The sweep start and this cut-off take effect during a stall too.
 
@@ -219,7 +219,7 @@ Result port
    Bits    Field       Meaning
    ======  ==========  ============================================================
    63      ``kind``    1
-   62      ``bad``     a bad ensemble was accumulated, or a line error was seen, in this acquisition. An ensemble counts as accumulated from its first estimator word, even if none of its groups completes
+   62      ``bad``     a bad ensemble was accumulated, a line error was seen, or a later ensemble began during the pixel clear, in this acquisition. An ensemble counts as accumulated from its first estimator word, even if none of its groups completes
    61:60   ``lane``    lane
    59:54   ``line``    line within the frame
    53:46   ``group``   depth group
