@@ -422,12 +422,16 @@ eco-run: platform
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(MAKE) eco-trunk
 
-# the clock trunk routed again on Metal4-Metal5 (rule a) from the last round's database, its antennas and fill,
-# the held nets' via copies off, the kit's extraction again, then the final report and GDS
+# the clock trunk routed again on Metal4-Metal5 (rule a) from the last round's database
 .PHONY: eco-trunk
 eco-trunk: platform
 	flow/eco/trunk/run.sh $(ECO_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_trunk_routed.odb $(ECO_RESULTS) \
 		$(FLOW_BUILD)/logs/ihp-sg13g2/tarboro_cfp/eco $(ECO_THREADS)
+	$(MAKE) eco-finish
+
+# tied drivers resized, antennas and fill on the trunk passes' database, then extraction, report and GDS
+.PHONY: eco-finish
+eco-finish: platform
 	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) TRUNK_ODB=6_trunk_routed.odb $(ORFS) NUM_CORES=$(ECO_THREADS) \
 		FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco/trunk/finish.tcl RUN_LOG_NAME_STEM=6_trunk_finish run
 	openroad -python -no_splash -exit flow/eco/trunk/strip.py --odb $(ECO_RESULTS)/6_trunk_filled.odb \
