@@ -200,6 +200,7 @@ current-density:
 		--scratch $(OWN)/current_density --report $(OWN)/current_density.txt
 
 current-density-bad:
+	mkdir -p $(OWN)/current_density_bad
 	LEF=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef IR=$(SIGNOFF_IR) \
 		SCRATCH=$(OWN)/current_density_bad $(OPENROAD_PY) tests/cases/physreports_bad/current_density.tcl
 	! $(CURRENT_DENSITY) --ir $(SIGNOFF_IR) --no-margin --lef $(OWN)/current_density_bad/metal1_tenth.lef \

@@ -325,7 +325,7 @@ while frontier:
                  "register, SRAM nor diode")
 clock_cells = set(parent)
 
-# parts of the clock network, by the names that the trunk script, tree builder and ECO give their cells
+# parts of the clock network, by the names that the trunk script, tree builder, ECO and repair give their cells
 PARTS = [
     ("trunk", r"clock_trunk_"),
     ("spine", r"clock_spine_"),
@@ -341,6 +341,7 @@ PARTS = [
     ("level splits below tree builder roots", r"clock_level_split_"),
     ("tree builder", r"clkbuf_"),
     ("tree builder dummy loads", r"clkload\d+$"),
+    ("long-wire buffers of repair", r"wire\d+$"),
 ]
 part_of = {}
 for name in clock_cells:
