@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, and a second review of the plan followed. A third review, of the bands, the estimator fence, the Metal5 budget, the clock budget and the power grid, was given only the requirements and the plan (rows T1 to T10). A fourth, of the staggered rail stacks that replaced the stacks at every rail, was given the same (rows G1 to G6); row G7 was found by the first build with them. Each row gives the failing case that was shown, its severity, the fix now in the design, and the test or run that covers it. The outcome column names the run that last exercised the row. The bench rows were last run in mutants-2, on the frozen RTL.
 
-Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release. Rows P12 to P15 are faults that release 1.1's first trial through the ECO and sign-off showed (``runs/eco-4.rst``), rows P16 to P18 those of the second (``runs/tree-1.rst``), and row P19 that of release-1.1 build 2 (``runs/release-1.1-build2.rst``). Row P20 is the cause of build 2's setup miss and row P21 that of build 3. Rows F1 to F3 are function faults of release 1.1's RTL that simulation at the rated clocks showed with legal input, and rows F4 and F5 are faults of their mends that the same simulation showed. All five are mended together in one layout.
+Release 1.1 lowers the block's power by gating registers that hold and by sizing the clock tree by level. Its plan (``plan.rst``, Power) was reviewed by one reviewer who had no part in it and got the requirements, the plan and release 1.0's RTL, flow and power report. Rows P1 to P7 are that review's findings. Rows P8 to P11 are faults of release 1.0 that its own review of the layout found, and they are fixed in the same release. Rows P12 to P15 are faults that release 1.1's first trial through the ECO and sign-off showed (``runs/eco-4.rst``), rows P16 to P18 those of the second (``runs/tree-1.rst``), and row P19 that of release-1.1 build 2 (``runs/release-1.1-build2.rst``). Row P20 is the cause of build 2's setup miss and row P21 that of build 3. Rows P22 and P23 are the two misses of build 4's first sign-off. Rows F1 to F3 are function faults of release 1.1's RTL that simulation at the rated clocks showed with legal input, and rows F4 and F5 are faults of their mends that the same simulation showed. All five are mended together in one layout.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -362,13 +362,25 @@ Release 1.1 lowers the block's power by gating registers that hold and by sizing
      - Yosys's generic mapping inside ``synth`` flattened the Sklansky map of each lane's ``power_sum + power_carry`` into a ripple of 49 cells ahead of the exponent, and build 2's ECO ended at -0.077 ns on it (lane 1 into ``new_exponent``). Repair cannot restructure an adder, and synthesis without the generic mapping added 7,000 cells.
      - The three adds of ``cfp_sums_add`` are Brent-Kung prefix adders (``cfp_prefix_adder``) whose merge nodes are kept through synthesis.
      - flow synthesis; setup slack of the release run
-     - flow synthesis: ``u_add`` 21 cells deep to the exponent (was 51), 84,896 logic cells of 93,000; release-1.1 build 3: no lane add among the failing paths, which all end at pixel memory 1's read data register (-0.267 ns after the ECO); open
+     - flow synthesis: ``u_add`` 21 cells deep to the exponent (was 51), 84,896 logic cells of 93,000; release-1.1 build 3: no lane add among the failing paths, which all end at pixel memory 1's read data register (-0.267 ns after the ECO); pass, release-1.1 build 4's sign-off has no lane add among its worst paths (+0.064 ns setup slow, at the perfusion accumulator)
    * - P21
      - major
      - Build 3's ECO ended at -0.267 ns from pixel memory 1's ``A_DOUT`` to its capture flops. The placer had put the flops up to 1 mm west of the pins, next to their loads, behind 1.10 ns of wire and five buffers, where the read takes 6.79 ns of the 8.33 ns period at the slow corner.
      - Each pixel memory's 64 capture flops are fixed in three rows above its keep-out, in pin order, before global placement (``flow/place/capture_flops.tcl``).
      - setup slack of the release run
-     - release-1.1 build 4: no ECO round had a miss at the pixel read data, and the ECO ended at +0.059 ns setup slow, +0.088 ns hold fast (build 3: -0.267 ns); sign-off not yet run
+     - pass; release-1.1 build 4: no ECO round had a miss at the pixel read data, and sign-off gives +0.064 ns setup slow (build 3: -0.267 ns after the ECO)
+   * - P22
+     - major
+     - Build 4's first sign-off failed electrical with 210 pins over the slow corner's slew limit (2.6 ns against 2.507). Every lane takes the whole stream word and picks its slice by its ``lane_index`` port, and the lanes are kept apart through synthesis, so each keeps a 4:1 slice mux whose select inverters have tied inputs. An ``inv_1`` drove 32 or 64 of its pins, and repair_design leaves nets with a constant value alone.
+     - In the trunk passes' last session, each inverter or buffer on a tied input with 16 loads or more takes the size-8 cell, and only those cells and their nets are placed and routed again (``flow/eco/trunk/finish.tcl``). A lane that gets only its own 32 bits would drop the mux, but that changes the RTL and needs a new layout.
+     - sign-off's electrical check on the release run
+     - pass, 8 inverters resized, worst slew 0.425 ns against 0.595 at the slow corner (release-1.1 build 4)
+   * - P23
+     - major
+     - Build 4's first sign-off failed clocks with 25 APB register clock pins over 150 ps at the typical corner, up to 409 ps. The APB registers sit in two groups about 420 um apart, and the tree builder gave seven leaf buffers of ``apb_clk`` sinks from both groups.
+     - In the same session, a sink more than 100 um from its leaf buffer moves to the nearest leaf buffer of ``apb_clk`` with fewer than 8 sinks (27 sinks), and the two leaf nets of each move are routed again.
+     - sign-off's clocks check on the release run
+     - pass, worst clock slew 105 ps (a core-clock pin); the moves take fast hold from +0.072 to +0.019 ns on the scan path from ``error_count[10]`` to ``error_count[6]`` (release-1.1 build 4)
    * - F1
      - major
      - An ARM or CLEAR written up to four core cycles before ``rst_n`` was acted on after the release whenever the snapshot in flight predated the write, because the core took that snapshot as its command baseline. Software then got two ARMs.

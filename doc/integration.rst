@@ -264,20 +264,20 @@ Clocks
 
 ``clk`` enters at x = 20.16 um on the south edge (Metal2) and ``apb_clk`` at y = 844.62 um on the east edge (Metal3). The two clocks are asynchronous, and the block times their crossings itself. Insertion is the latest rising arrival at a register or SRAM clock pin, and skew the spread of those arrivals, without derates.
 
-.. table:: Clock insertion and skew (release-1.0)
+.. table:: Clock insertion and skew (release-1.1)
 
    =======  =====================  ==========  ==========  ============================  ============
    Corner   ``clk`` insertion      ``clk``     ``clk``     ``apb_clk`` insertion         ``apb_clk``
             (ns)                   skew (ns)   mean (ns)   (ns)                          skew (ns)
    =======  =====================  ==========  ==========  ============================  ============
-   slow     2.737                  0.444       2.436       0.504                         0.026
-   typical  1.810                  0.317       1.618       0.329                         0.025
-   fast     1.302                  0.261       1.152       0.231                         0.025
+   slow     2.949                  0.321       2.777       1.489                         0.538
+   typical  1.991                  0.331       1.832       1.044                         0.421
+   fast     1.435                  0.313       1.291       0.776                         0.344
    =======  =====================  ==========  ==========  ============================  ============
 
-The figures are ``scripts/clock_skew.tcl``'s on release-1.0's database; the means are over all ``clk`` sinks. The specification's limits are 3.0 ns of insertion and 0.6 ns of skew at every corner.
+The figures are ``scripts/clock_skew.tcl``'s on release-1.1 build 4's database; the means are over all ``clk`` sinks. The specification's limits are 3.0 ns of insertion and 0.6 ns of skew at every corner. The APB registers sit in two groups about 420 um apart, which gives ``apb_clk`` its spread.
 
-The chip's tree must deliver ``clk`` to the block's pin earlier than to the chip's own registers that exchange data with the block, by the block's mean insertion (2.436 ns at the slow corner). The port budgets count from that mean, so any difference between the chip's registers and it comes out of the budgets. The models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from which a tree builder that reads them can balance the pin. The same applies to ``apb_clk`` with its 0.5 ns. The block's insertion falls from slow to fast by 1.44 ns, so a chip tree of similar cells and wire tracks it best.
+The chip's tree must deliver ``clk`` to the block's pin earlier than to the chip's own registers that exchange data with the block, by the block's mean insertion (2.777 ns at the slow corner). The port budgets count from that mean, so any difference between the chip's registers and it comes out of the budgets. The models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from which a tree builder that reads them can balance the pin. The same applies to ``apb_clk`` with its mean of 1.29 ns. The block's insertion falls from slow to fast by 1.51 ns, so a chip tree of similar cells and wire tracks it best.
 
 Resets
 ------
@@ -300,37 +300,38 @@ Scan
 
 Every flip-flop of the block is a scan flop, on one of nine chains. Chains never mix clocks.
 
-.. table:: Scan chains (release-1.0)
+.. table:: Scan chains (release-1.1)
 
    =======  ================  =================  ===========  ================
    Chains   In                Out                Clock        Length
    =======  ================  =================  ===========  ================
-   0 to 7   ``scan_in[7:0]``  ``scan_out[7:0]``  ``clk``      1,051 flops each
-   8        ``scan_in[8]``    ``scan_out[8]``    ``apb_clk``  133 flops
+   0 to 7   ``scan_in[7:0]``  ``scan_out[7:0]``  ``clk``      1,063 or 1,064 flops
+   8        ``scan_in[8]``    ``scan_out[8]``    ``apb_clk``  137 flops
    =======  ================  =================  ===========  ================
 
-In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz and every scan port has a budget of 20 ns against its chain's clock (``tarboro_cfp_shift_*``). In function ``scan_en`` and ``test_mode`` must be held at 0. The shift check flushed every chain in a simulation without delays and checked every flop at its place in the stitch step's order (release-1.0), so chain order and connectivity are shown and shift hold is shown only by the timing of mode ``shift``.
+In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz and every scan port has a budget of 20 ns against its chain's clock (``tarboro_cfp_shift_*``). In function ``scan_en`` and ``test_mode`` must be held at 0. The shift check flushed every chain in a simulation without delays and checked every flop at its place in the stitch step's order (release-1.1 build 4), so chain order and connectivity are shown and shift hold is shown only by the timing of mode ``shift``.
 
 Power
 -----
 
 The supplies are ``VDD`` and ``VSS``, each with 41 pin shapes on TopMetal1, 2.20 um wide and running north to south. Each has 36 straps over the full core height every 75.6 um, the ``VSS`` strap 4.4 um west of its ``VDD`` strap, and five shorter straps near the east edge. TopMetal2 carries nothing of the block. The chip's grid feeds the block by TopMetal2 stripes running east to west over it, joined to each TopMetal1 strap by TopVia2 where they cross, as a macro grid of connections only. Every strap of a supply must be reached, because the drop below was computed with all of them fed.
 
-.. table:: Power (release-1.0)
+.. table:: Power (release-1.1 build 4)
 
-   ==============================  ==========================  ========================
-   Figure                          Measured                    Specification
-   ==============================  ==========================  ========================
-   static drop on ``VDD``          0.175% (2.10 mV)            3% per rail
-   static drop on ``VSS``          0.112% (1.34 mV)            3% per rail
-   power, workload                 130.09 mW at the typical    none
-                                   corner over the whole run,
-                                   19.90 mW in the SRAMs
-   ==============================  ==========================  ========================
+   ==============================  ============================  ========================
+   Figure                          Measured                      Specification
+   ==============================  ============================  ========================
+   static drop on ``VDD``          0.089% (1.06 mV)              3% per rail
+   static drop on ``VSS``          0.075% (0.90 mV)              3% per rail
+   power, sustained workload       81.18 mW at the typical       90 mW
+                                   corner over the stream
+                                   window, 29.81 mW in the
+                                   SRAMs
+   DC current density, workload    0.401 of the limit at worst   technology LEF limits
+                                   (Via1 to Via4)
+   ==============================  ============================  ========================
 
-The drop was computed with ideal supplies at the 41 pin shapes of each rail, so the chip's grid and its drop come on top.
-
-Release 1.1 takes the power over the sustained stream of the workload run, from its first stream word to its last (2,070 to 206,875 ns of the run's 262,375 ns), against the specification's goal of 90 mW at the typical corner. On release-1.1 build 4's routed database ahead of the ECO it is 80.52 mW, 29.85 mW of it in the SRAMs. That build has not passed sign-off yet, so the figure is not a signed-off one, and the drop and the current density at that power have not been taken.
+The drop was computed with ideal supplies at the 41 pin shapes of each rail, so the chip's grid and its drop come on top. The power window runs from the workload run's first stream word to its last (2,070 to 206,875 ns of the run's 262,375 ns), so the configuration over APB before the stream and the idle cycles after it are left out. Release 1.0 gave 130.09 mW averaged over its whole run, window and all.
 
 Reserved Metal5 tracks
 ----------------------
@@ -355,11 +356,11 @@ What was not checked
 
 The following rest on an estimate or on a check that was not made.
 
-- DRC ran the kit's main deck only (590 rules, no marker). The deck's extra rules were left out, as at release, and density was not checked (release-1.0).
-- The SRAMs are black boxes to DRC and LVS. Their layout is the kit's, merged into the GDS but not checked inside (release-1.0).
-- Equivalence was compared with ``scan_en`` and ``test_mode`` at 0, without ``scan_out``. In release-1.0 the final netlist was proved equal to the synthesized one at every compare point, but its match with the RTL left 14 of 28,647 compare points (in the estimator's ``meta_q``) on 20,000 random cycles rather than a proof, in both the sign-off run and the ``--release`` run.
-- Power is taken at the typical corner only, on the SRAMs' typical Liberty, and from an activity run without cell delays, so glitch power is left out (release-1.0).
-- The drop of 0.175% on VDD and 0.112% on VSS is static, with ideal supplies at the block's pins, and the SRAMs enter it as the abstracts that the layout database holds, without their inner grids (release-1.0).
+- DRC ran the kit's main deck only (590 rules, no marker). The deck's extra rules were left out, as at release, and density was not checked (release-1.1 build 4).
+- The SRAMs are black boxes to DRC and LVS. Their layout is the kit's, merged into the GDS but not checked inside.
+- Equivalence was compared with ``scan_en`` and ``test_mode`` at 0, without ``scan_out``. In release-1.1 build 4 the final netlist was proved equal to the synthesized one at every compare point, but its match with the RTL left 13 of 28,953 compare points (in the estimator's ``meta_q``) on 20,000 random cycles rather than a proof.
+- Power is taken at the typical corner only, on the SRAMs' typical Liberty, and from an activity run without cell delays, so glitch power is left out.
+- The drop of 0.089% on VDD and 0.075% on VSS is static, with ideal supplies at the block's pins, and the SRAMs enter it as the abstracts that the layout database holds, without their inner grids (release-1.1 build 4).
 - SRAM timing in every model and sign-off rests on the kit's Liberty. At the fast corner it is the -55 C view beside cells at -40 C.
 - The abstract has no antenna values, like any abstract OpenROAD writes. Nets across the block's edge can then break the antenna rule in the chip's GDS while the router's check passes, so the chip should place a diode beside each input of the block and each gate that the block drives.
 - DC current density was judged at the sustained workload's activity, from sign-off's IR currents. At the timer's default activity the rail stacks' Via1 cuts would carry several times their limit, so a use of the block at a much higher activity than the workload needs the figure again.

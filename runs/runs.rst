@@ -415,13 +415,13 @@ Every run of the flow or of ``signoff`` that decided something. Slacks are at th
      - 0
      - the lanes' adds pass; the miss is pixel memory 1's read data register, placed up to 1,000 um from the memory (2 endpoints); sign-off's checks on the ECO's database: power 80.42 mW over the stream window, clocks pass (2.789 ns, 0.486 ns), IR could not run
    * - release-1.1 build 4
-     - release 1.1 (c4fae0d, route from c766388): mends F1 to F5, capture flops at the pixel memories
-     - clean make signoff at 12 threads, no open items; restarted after GRT-0116 with 30 congestion iterations; ECO done, trunk passes running at the record
-     - +0.059 (after the ECO)
+     - release 1.1 (c4fae0d, route from c766388, ECO finish from bdf4201): mends F1 to F5, capture flops at the pixel memories
+     - clean make signoff at 12 threads, no open items; restarted after GRT-0116 with 30 congestion iterations; trunk passes again by make eco-trunk; first sign-off failed electrical and clocks, mended by make eco-finish; SIGNOFF PASS
+     - +0.064 (sign-off)
      - 0.000
-     - +0.088 fast
+     - +0.019 fast
      - 0
      - 0
-     - no miss at the pixel read data in any ECO round; power 80.52 mW over the stream window routed ahead of the ECO; sign-off, own checks and views not run
+     - cell area 1.482 mm2; release 1.1's layout; power 81.18 mW over the stream window (goal 90), IR 0.089%, current density 0.401 of the limit; own checks and views pass; --release fails on mutants (locked bench 25 of 30)
 
-Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors), ``mutants-2.rst`` (survivors answered, coverage), ``grt-1.rst`` (stock tree, memory-row overflow), ``cts-2.rst`` (the trunk), ``route-1.rst`` (routing of the trunk tree), ``signoff-1.rst`` (whole sign-off run on route-1), ``eco-1.rst`` (the ECO stage), ``eco-2.rst`` (ECO rounds a session each), ``signoff-2.rst`` (whole sign-off run on the ECO's database, own checks), ``eco-3.rst`` (rebuild and three ECO rounds), ``grid-1.rst`` (denser straps for the rail current), ``signoff-3.rst`` (whole sign-off run on eco-3, own checks), ``bench-2.rst`` (ARM against a line error, three lanes, internal checks), ``mutants-3.rst`` (internal checks against the power-only survivors), ``corr-1.rst`` (RC fit and repair on the global routes), ``floorplan-2.rst`` (estimator fence, Metal5 budget), ``clock-3.rst`` (insertion by part, trunk hanging), ``rulea-1.rst`` (trunk routing on Metal4 and Metal5), ``rulea-2.rst`` (the trunk route's violations, signal nets routed again), ``rulea-3.rst`` (the exceptions' trunk nets routed again, signal nets held), ``cdens-1.rst`` and ``cdens-2.rst`` (current density at the workload, via limits per cut area), ``views-1.rst`` (hand-off views), ``closing-1.rst`` (the closing run), ``closing-2.rst`` (the closing run with a third ECO round), ``trunk-1.rst`` (the trunk passes as a stage), ``stagger-1.rst`` (staggered rail stacks at global routing), ``stagger-2.rst`` (the flow with staggered stacks to global routing), ``closing-3.rst`` (the closing run with the trunk passes), ``release-1.0-rc1.rst`` (the first release build from a clean checkout, staggered rail stacks), ``release-1.0.rst`` (the release run), ``power-1.rst`` (release 1.1's clock gating, tree sizing and decaps, judged at detailed routing), ``eco-4.rst`` (release 1.1's first build stopped, clock pads kept off short launches, a fourth ECO round), ``tree-1.rst`` (one buffer on each gate, wide leaves, decaps kept off padded cells), ``release-1.1-build2.rst`` (branches through channels, the global router's fault after a buffer removal, the ripple carry of the lanes' add), ``release-1.1-build3.rst`` (function mends and prefix adders, the pixel memory's read data register, power over the stream window), ``release-1.1-build4.rst`` (capture flops at the pixel memories, 30 congestion iterations, the ECO closed).
+Records: ``synth-1.rst`` (cell count and lane count), ``place-1.rst`` (carry map and first placed timing), ``place-3.rst`` (placed trial with scan and grid), ``place-4.rst`` (timing-driven placement and shorter stages), ``bench-1.rst`` (bench speed), ``mutants-1.rst`` (survivors), ``mutants-2.rst`` (survivors answered, coverage), ``grt-1.rst`` (stock tree, memory-row overflow), ``cts-2.rst`` (the trunk), ``route-1.rst`` (routing of the trunk tree), ``signoff-1.rst`` (whole sign-off run on route-1), ``eco-1.rst`` (the ECO stage), ``eco-2.rst`` (ECO rounds a session each), ``signoff-2.rst`` (whole sign-off run on the ECO's database, own checks), ``eco-3.rst`` (rebuild and three ECO rounds), ``grid-1.rst`` (denser straps for the rail current), ``signoff-3.rst`` (whole sign-off run on eco-3, own checks), ``bench-2.rst`` (ARM against a line error, three lanes, internal checks), ``mutants-3.rst`` (internal checks against the power-only survivors), ``corr-1.rst`` (RC fit and repair on the global routes), ``floorplan-2.rst`` (estimator fence, Metal5 budget), ``clock-3.rst`` (insertion by part, trunk hanging), ``rulea-1.rst`` (trunk routing on Metal4 and Metal5), ``rulea-2.rst`` (the trunk route's violations, signal nets routed again), ``rulea-3.rst`` (the exceptions' trunk nets routed again, signal nets held), ``cdens-1.rst`` and ``cdens-2.rst`` (current density at the workload, via limits per cut area), ``views-1.rst`` (hand-off views), ``closing-1.rst`` (the closing run), ``closing-2.rst`` (the closing run with a third ECO round), ``trunk-1.rst`` (the trunk passes as a stage), ``stagger-1.rst`` (staggered rail stacks at global routing), ``stagger-2.rst`` (the flow with staggered stacks to global routing), ``closing-3.rst`` (the closing run with the trunk passes), ``release-1.0-rc1.rst`` (the first release build from a clean checkout, staggered rail stacks), ``release-1.0.rst`` (the release run), ``power-1.rst`` (release 1.1's clock gating, tree sizing and decaps, judged at detailed routing), ``eco-4.rst`` (release 1.1's first build stopped, clock pads kept off short launches, a fourth ECO round), ``tree-1.rst`` (one buffer on each gate, wide leaves, decaps kept off padded cells), ``release-1.1-build2.rst`` (branches through channels, the global router's fault after a buffer removal, the ripple carry of the lanes' add), ``release-1.1-build3.rst`` (function mends and prefix adders, the pixel memory's read data register, power over the stream window), ``release-1.1-build4.rst`` (capture flops at the pixel memories, 30 congestion iterations, the ECO closed, tied drivers and APB clock leaves mended, release 1.1 signed off).
