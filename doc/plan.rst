@@ -444,7 +444,9 @@ The detailed router has one layer range for all nets, so a trunk net routed with
    again        only if rule a still fails: the trunk nets with exceptions routed again on Metal4      8
                 and Metal5, the rest of the trunk and the signal nets within 30 um held
    signals      only if markers remain: their signal nets again around the held trunk                  20
-   finish       antenna repair as in the ECO where a pass broke the ratio, then fill                   1
+   finish       drivers on tied inputs with 16 loads or more resized, ``apb_clk`` sinks over 100 um    1
+                from their leaf buffer moved to the nearest leaf, their nets routed again; antenna
+                repair as in the ECO where a pass broke the ratio, then fill
    ===========  =====================================================================================  ==========
 
 A net is held against the router's repair by a second copy of its first via in front of its wire, as a ``FIXED`` path, since the router leaves a net alone whose wire starts with one. The copy lies on its original, but sign-off's routing check reads the pair as a cut short, so ``strip.py`` takes the copies off again: the signal nets' after the pass ``again``, the trunk's after the antenna repair (``runs/trunk-1.rst``). The kit's extraction then runs again for the project's own checks and the views. The pass ``again`` takes its nets from the compliance report with every exception listed (``--shown``).

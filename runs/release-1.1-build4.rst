@@ -173,7 +173,7 @@ network, ``wire35273`` (``buf_16``), which repair had put on the ``apb_clk`` por
    Error: current_density.tcl, 25 couldn't open ".../own/current_density_bad/metal1_tenth.lef": no such file or directory
 
 ``b74eaf3`` makes the folder and gives repair's long-wire buffers a part of their own. The three targets then
-passed, and so did the whole of ``make -k own-checks own-checks-bad`` run again (OWN_RERUN).
+passed, and so did the whole of ``make -k own-checks own-checks-bad`` run again, which ended with exit 0.
 
 .. table:: Own checks on build 4
 
