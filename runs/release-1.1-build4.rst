@@ -155,6 +155,16 @@ Sign-off
    mutants, full and control draws             27/30, 17/20         27/30, 18/20
    ==========================================  ===================  ===================
 
+``signoff run --release`` on the same database (6 cores) failed on mutants alone, since at a release only the
+locked bench counts:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2361 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL tarboro_cfp (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
 Power over the stream window is 81.18 mW: clock network 13.66, registers 18.83, SRAMs 29.81, combinational
 18.89 and leakage 0.07 mW. The worst setup path runs from the pixel read data register to the accumulator's
 write data (``u_perfusion/pixel_data[35]`` to ``u_accumulator/write_data[63]``).
